@@ -166,3 +166,51 @@ Second review
        decisions.
      - model unit test (phase stays locked over a long LMS-on record, and
        drifts with the detector moved after the FFE)
+
+Found during implementation
+---------------------------
+
+These faults were shown by the implementation runs rather than by a review.
+Each row names the run that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The averager queue selected its head entry with a pointer, so the
+       pointer register fanned out to 137 selects ahead of the adders into the
+       macro's write data. After placement it had 1.7 ps of slack, and the
+       macros' early clock takes 50 ps from it.
+     - medium
+     - The queue head is a fixed register that the tail entry moves into, so
+       the adders read a register directly.
+     - placed and routed timing at the slow corner, bench runs ``patterns``
+       and ``short_pattern``
+   * - I2
+     - A clock gate that serves registers across a large area sits near the
+       root of the tree, about 200 ps ahead of its registers, and its enable
+       loses that part of the cycle. The averager's arm command came through
+       the whole APB address decode and missed the gate's setup by 95 ps.
+     - high
+     - The flow splits every gate into copies that each serve one compact
+       group of registers (at most 32), and the arm command is registered
+       before it reaches the averager.
+     - clock-tree stage timing, gating checks at the slow corner
+   * - I3
+     - At power-up the bridge's answer to the core reset notice is an unreset
+       flop until ``presetn`` has reached the bridge. A four-cycle core reset
+       ended before that, and the core read an unknown answer, ended its
+       notice and took an unknown request toggle as seen. The gate-level
+       four-state run showed ``apb_pready`` unknown from 83 ns on.
+     - high
+     - Power-up rule: both resets asserted together, and ``core_rst_n`` held
+       until ``presetn`` has been low for four ``pclk`` cycles. Later resets
+       of either domain alone keep the four-cycle minimum.
+     - four-state simulation of the final netlist (power-up sequence), bench
+       run ``core_reset``

@@ -379,6 +379,8 @@ Resets
      - Error response, no effect: the bridge still holds the core reset notice until its handshake with the core ends, which takes several ``pclk`` cycles.
    * - Core reset shorter than a ``pclk`` period
      - Seen by the bridge all the same, because the core holds the notice until the bridge answers it. A pending access ends with an error response, and a pending write has no effect.
+   * - Power-up
+     - Both resets low together, and ``core_rst_n`` low until ``presetn`` has been low for four ``pclk`` cycles. Before its first reset the bridge's answer to the core reset notice is unknown, so a shorter core reset at power-up is not allowed.
    * - ``presetn`` low
      - The bridge is reset, ``apb_pready`` and ``apb_pslverr`` are low. The core keeps running, including any record in progress.
    * - APB access pending when ``presetn`` falls

@@ -1,11 +1,12 @@
 // Read-modify-write unit of one averager macro
 //
-// Closed words wait in a two-entry queue. A word of the first repetition is
-// written at once. Any other word is read in one cycle and its sum written in
-// the next, so the macro takes one word every two cycles. The head entry stays
-// in the queue until its write. Since every repetition of a word goes through
-// the same queue in order, a read never overtakes the write of the same word,
-// and no forwarding path is needed.
+// Closed words wait in a two-entry queue whose head is a fixed register, so
+// the macro address and the adders see no entry select. A word of the first
+// repetition is written at once. Any other word is read in one cycle and its
+// sum written in the next, so the macro takes one word every two cycles. The
+// head entry stays in the queue until its write. Since every repetition of a
+// word goes through the same queue in order, a read never overtakes the write
+// of the same word, and no forwarding path is needed.
 module eja_averager_bank (
   input  logic         clk,
   input  logic         reset,
@@ -22,71 +23,84 @@ module eja_averager_bank (
   output logic [255:0] read_data
 );
 
-  // Queue entries
-  logic              entry_clk;
-  logic [1:0][7:0]   entry_address_q;
-  logic [1:0]        entry_first_q;
-  logic [1:0][127:0] entry_data_q;
-  logic              write_pointer_q;
-  logic              read_pointer_q;
-  logic [1:0]        count_q;
-  logic              write_phase_q;
+  // Queue state
+  logic [1:0] count_q;
+  logic       write_phase_q;
+  logic       queued;
+  logic       issue_read;
+  logic       issue_write;
+  logic       pop;
 
-  eja_clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (push | reset),
-    .test_enable (test_enable),
-    .gated_clk   (entry_clk)
-  );
-
-  // Entries hold data only, so reset leaves them alone.
-  always_ff @(posedge entry_clk) begin
-    if (push) begin
-      entry_address_q[write_pointer_q] <= push_address;
-      entry_first_q[write_pointer_q] <= push_first;
-      entry_data_q[write_pointer_q] <= push_data;
-    end
-  end
-
-  // Head of the queue
-  logic [7:0]   head_address;
-  logic         head_first;
-  logic [127:0] head_data;
-
-  assign head_address = entry_address_q[read_pointer_q];
-  assign head_first = entry_first_q[read_pointer_q];
-  assign head_data = entry_data_q[read_pointer_q];
-
-  // Macro port schedule
-  logic queued;
-  logic issue_read;
-  logic issue_write;
-  logic pop;
+  logic [7:0]   head_address_q;
+  logic         head_first_q;
+  logic [127:0] head_data_q;
+  logic [7:0]   tail_address_q;
+  logic         tail_first_q;
+  logic [127:0] tail_data_q;
 
   assign queued = count_q != 2'd0;
-  assign issue_write = write_phase_q | (queued & head_first);
-  assign issue_read = queued & ~head_first & ~write_phase_q;
+  assign issue_write = write_phase_q | (queued & head_first_q);
+  assign issue_read = queued & ~head_first_q & ~write_phase_q;
   assign pop = issue_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer_q <= 1'b0;
-      read_pointer_q <= 1'b0;
       count_q <= 2'd0;
       write_phase_q <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer_q <= ~write_pointer_q;
-      end
-      if (pop) begin
-        read_pointer_q <= ~read_pointer_q;
-      end
       count_q <= count_q + {1'b0, push} - {1'b0, pop};
       write_phase_q <= issue_read;
     end
   end
 
   assign busy = queued;
+
+  // Tail entry
+  // Every pushed word is copied here. It is used only when the head is taken.
+  logic tail_clk;
+
+  eja_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (push | reset),
+    .test_enable (test_enable),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_address_q <= push_address;
+    tail_first_q <= push_first;
+    tail_data_q <= push_data;
+  end
+
+  // Head entry
+  // The head takes a pushed word when the queue is empty or its only word
+  // leaves, and the tail word when the head of a full queue leaves. Entries
+  // hold data only, so reset leaves them alone.
+  logic head_clk;
+  logic head_from_push;
+  logic head_from_tail;
+
+  assign head_from_push = push & ((count_q == 2'd0) | ((count_q == 2'd1) & pop));
+  assign head_from_tail = pop & (count_q == 2'd2);
+
+  eja_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_from_push | head_from_tail | reset),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (count_q[1]) begin
+      head_address_q <= tail_address_q;
+      head_first_q <= tail_first_q;
+      head_data_q <= tail_data_q;
+    end else begin
+      head_address_q <= push_address;
+      head_first_q <= push_first;
+      head_data_q <= push_data;
+    end
+  end
 
   // Sum of the old word and the contributions
   // The read data is only valid in the cycle after a read, so it is masked
@@ -99,8 +113,8 @@ module eja_averager_bank (
 
   always_comb begin
     for (int field = 0; field < 8; field++) begin
-      new_word[32*field +: 16] = old_word[32*field +: 16] + {{8{head_data[16*field + 7]}}, head_data[16*field +: 8]};
-      new_word[32*field + 16 +: 16] = old_word[32*field + 16 +: 16] + {{8{head_data[16*field + 15]}}, head_data[16*field + 8 +: 8]};
+      new_word[32*field +: 16] = old_word[32*field +: 16] + {{8{head_data_q[16*field + 7]}}, head_data_q[16*field +: 8]};
+      new_word[32*field + 16 +: 16] = old_word[32*field + 16 +: 16] + {{8{head_data_q[16*field + 15]}}, head_data_q[16*field + 8 +: 8]};
     end
   end
 
@@ -109,7 +123,7 @@ module eja_averager_bank (
   logic [7:0] macro_address;
 
   assign macro_enable = issue_write | issue_read | read;
-  assign macro_address = queued ? head_address : read_address;
+  assign macro_address = queued ? head_address_q : read_address;
 
   eja_sram u_sram (
     .clk        (clk),

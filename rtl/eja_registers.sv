@@ -237,6 +237,20 @@ module eja_registers
   assign apply_command = write_accept & is_apply;
   assign arm_command = write_accept & is_control & access_data_q[0];
 
+  // Commit
+  // A write takes effect in the cycle after its decode, so that the address
+  // decode reaches no clock gate in its own cycle. The access registers hold
+  // still until the next request, which comes only after the acknowledge.
+  logic config_commit_q;
+  logic apply_commit_q;
+  logic arm_commit_q;
+
+  always_ff @(posedge clk) begin
+    config_commit_q <= write_accept & ~is_control & ~reset;
+    apply_commit_q <= apply_command & ~reset;
+    arm_commit_q <= arm_command & ~reset;
+  end
+
   // Read data
   logic [31:0] status_value;
   logic [31:0] read_value;
@@ -372,14 +386,12 @@ module eja_registers
   assign sums_position = access_address_q[14:2];
 
   // Staging register writes
-  logic config_write;
   logic config_clk;
 
-  assign config_write = write_accept & ~is_control;
 
   eja_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (config_write | reset),
+    .enable      (config_commit_q | reset),
     .test_enable (test_enable),
     .gated_clk   (config_clk)
   );
@@ -465,7 +477,7 @@ module eja_registers
       apply_pending_q <= 1'b0;
       apply_in_flight_q <= 1'b0;
     end else begin
-      if (apply_command) begin
+      if (apply_commit_q) begin
         apply_pending_q <= 1'b1;
       end
       if (apply_taken) begin
@@ -530,7 +542,7 @@ module eja_registers
   assign settings = shadow_q;
 
   // Averager control
-  assign averager_arm = arm_command;
+  assign averager_arm = arm_commit_q;
   assign pattern_length = pattern_length_q;
   assign pattern_repeats = pattern_repeats_q;
 
