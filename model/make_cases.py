@@ -470,7 +470,8 @@ def coverage(trace, settings):
         "resampler_tie_positive", "resampler_tie_negative", "resampler_sat_high", "resampler_sat_low",
         "ctle_tie_positive", "ctle_tie_negative", "ctle_sat_high", "ctle_sat_low",
         "ffe_tie_positive", "ffe_tie_negative", "ffe_sat_high", "ffe_sat_low",
-        "threshold_equal", "te_tie", "te_sat_high", "te_sat_low", "delta_clamp", "freq_sat", "lms_sat",
+        "threshold_equal", "te_tie", "te_sat_high", "te_sat_low", "delta_clamp_high", "delta_clamp_low",
+        "freq_sat_high", "freq_sat_low", "lms_sat",
     ), 0)
 
     def count(prefix, total):
@@ -489,6 +490,7 @@ def coverage(trace, settings):
         ys.extend(group.y)
         zs.extend(group.z)
     h = settings.ctle_taps
+    freq = settings.freq_init
     for group in trace.groups:
         c = COEFFICIENTS[group.mu]
         for lane in range(group.lanes):
@@ -503,8 +505,16 @@ def coverage(trace, settings):
             counts["te_sat_high"] += (product + 128) >> 8 > 127
             counts["te_sat_low"] += (product + 128) >> 8 < -128
         previous = group.a[-1]
-        counts["delta_clamp"] += abs(group.prop + group.freq) > (1 << 24) - 1
-        counts["freq_sat"] += group.freq in (-(1 << 23), (1 << 23) - 1)
+        delta = group.prop + group.freq
+        counts["delta_clamp_high"] += delta > (1 << 24) - 1
+        counts["delta_clamp_low"] += delta < -((1 << 24) - 1)
+
+        # integrator before it saturates
+        if settings.ki_enable:
+            step = freq + (group.err_sum << settings.ki)
+            counts["freq_sat_high"] += step > (1 << 23) - 1
+            counts["freq_sat_low"] += step < -(1 << 23)
+        freq = group.freq
         counts["lms_sat"] += any(s in (-32768, 32767) for s in group.lms_state)
     return counts
 
@@ -535,6 +545,12 @@ def case_rounding():
     loud = [generator.randint(-128, 127) for _ in range(SAMPLES_PER_BEAT * 40)]
     records.append((nominal_settings(kp=15, ki=15, phase_init=(1 << 24) - 1, freq_init=-(1 << 23)), loud))
     records.append((nominal_settings(kp=12, ki=9, phase_init=0, freq_init=(1 << 23) - 1), loud))
+
+    # The random records above pull the loop negative, so the positive limits
+    # come from the reference channel sampled 12/64 UI before its lock point.
+    early = capture(prbs13q(400), 40, seed=61)
+    early_phase = (LOCK_PHASE - (12 << 18)) % (1 << 24)
+    records.append((nominal_settings(kp=15, ki=15, phase_init=early_phase, freq_init=0), early))
     records.append((nominal_settings(freeze=False, lms_mu=7, amplitude=255, te_weights=TE_EXTREMES[0]), loud))
 
     for settings, samples in records:
