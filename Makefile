@@ -6,6 +6,7 @@ SIGNOFF_CONFIG := signoff/eja.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all test test-function test-flow model-test cases bench mutants coverage early-ci
+.PHONY: signoff own-checks scan-shift four-state-rtl four-state-netlist floorplan-final
 
 all: test
 
@@ -13,7 +14,7 @@ all: test
 test: model-test
 	$(MAKE) -j2 test-function test-flow
 
-test-function: bench mutants
+test-function: bench mutants coverage four-state-rtl
 
 test-flow: ci-flow early-ci
 
@@ -31,7 +32,7 @@ bench:
 mutants: bench
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_CORES)
 
-coverage:
+coverage: mutants
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_CORES)
 
 # Constraints and taps of the CI placement, judged by the sign-off command
@@ -39,3 +40,40 @@ early-ci: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/ci/2_2_scan.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
 include flow/flow.mk
+
+# Whole sign-off: every flow stage from this checkout to GDS, the sign-off command in both
+# modes, then the project's own checks. It fails if either fails.
+signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) --out build/signoff/eja -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# Own checks on the final design, each seen to fail on a broken input first
+CHECKS_OUT = $(FLOW_OUT)/checks
+FINAL_NETLIST = $(FLOW_OUT)/6_final.v
+SCAN_CHAIN_REPORT = $(FLOW_OUT)/reports/scan_chains.txt
+
+own-checks: scan-shift four-state-rtl four-state-netlist floorplan-final
+
+scan-shift: $(FLOW_OUT)/6_final.odb
+	$(PINNED) $(PYTHON) scripts/scan_shift_sim.py --expect-fail $(FINAL_NETLIST) $(SCAN_CHAIN_REPORT) \
+	  $(CHECKS_OUT)/scan_shift_broken.txt $(CHECKS_OUT)/scan_shift_broken
+	$(PINNED) $(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) $(SCAN_CHAIN_REPORT) \
+	  $(CHECKS_OUT)/scan_shift.txt $(CHECKS_OUT)/scan_shift
+
+four-state-rtl:
+	$(PYTHON) scripts/four_state_sim.py --expect-fail --rtl $(DESIGN_JSON) \
+	  build/checks/four_state_rtl_no_reset.txt build/checks/four_state_rtl_no_reset
+	$(PYTHON) scripts/four_state_sim.py --rtl $(DESIGN_JSON) build/checks/four_state_rtl.txt build/checks/four_state_rtl
+
+four-state-netlist: $(FLOW_OUT)/6_final.odb
+	$(PINNED) $(PYTHON) scripts/four_state_sim.py --expect-fail --netlist $(FINAL_NETLIST) \
+	  $(CHECKS_OUT)/four_state_netlist_no_reset.txt $(CHECKS_OUT)/four_state_netlist_no_reset
+	$(PINNED) $(PYTHON) scripts/four_state_sim.py --netlist $(FINAL_NETLIST) \
+	  $(CHECKS_OUT)/four_state_netlist.txt $(CHECKS_OUT)/four_state_netlist
+
+# Floorplan, scan, routing-layer and Vt targets on the routed design
+floorplan-final: $(FLOW_OUT)/6_final.odb
+	@mkdir -p $(CHECKS_OUT)
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_OUT)/6_final.odb flow/config.mk | tee $(CHECKS_OUT)/floorplan.txt

@@ -715,6 +715,15 @@ While ``core_clk`` is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are
 low, the record in progress is abandoned, and the next beat after the reset
 starts a new record. While ``pclk`` is in reset the core keeps running.
 
+At power-up both resets must be asserted together, and ``core_rst_n`` must
+stay low until ``presetn`` has been low for four ``pclk`` cycles. The core ends
+its reset notice on the bridge's answer, and before the bridge's first reset
+that answer is an unreset flop. A core reset that ended earlier could read a
+power-up value as an answer and take a random request toggle as seen. Once
+both sides have left their first reset, either reset may be used alone with
+the four-cycle minimum above. The four-state simulation of the final netlist
+follows this sequence, and fails with a four-cycle core reset at power-up.
+
 Modes and scan
 --------------
 
@@ -742,3 +751,76 @@ the 1,064 macro inputs. The early clock costs the write setup 50 ps of about
 790 ps to spare.
 
 Coefficients, the CTLE table and the LMS state are flip-flops.
+
+Physical design
+---------------
+
+The block is hardened flat with the flow in ``flow/`` and the settings in
+``flow/config.mk``. Measured figures are in the run records under ``runs/``.
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and the design review table lists it.
+
+The outline follows from the synthesized area at the freeze. Synthesis gives
+22,219.4 um2, of which 11,172.0 um2 are the four macros and 11,047.4 um2 are
+standard cells. At 54% starting utilization the core needs 41,147 um2, and an
+aspect of 1.6:1 gives 256.6 um by 160.4 um. On the site grid (0.054 um) and
+the row grid (0.27 um) the core is 256.554 um by 160.38 um, which is 54.0%
+and 1.600:1. With a margin of 2.16 um on each side the die is 260.874 um by
+164.70 um, so ``die_area_um2`` is 42,966. Scan flops and taps add about 2% to
+the utilization at the floorplan, and repair buffers a little more, so the
+floorplan check holds the placed design between 54% and 60%.
+
+Floorplan
+~~~~~~~~~
+
+The four macros stand in one row on the north edge, flush with the north and
+east core edges, in bank order from west to east. Banks 0 and 1 face each
+other across a 20 um channel, as do banks 2 and 3, and banks 1 and 2 stand
+back to back. The fakeram pins are on the macro's west edge, so banks 0 and 2
+are mirrored (MY) to face their channel. Each channel holds the
+read-modify-write unit of its two macros. Every macro has a placement
+keep-out of 1.08 um. Taps stand every 25 um in every row, beside the macros
+too.
+
+Sample inputs are on the west edge from sample 0 at the south end, results
+on the east edge below the macro row, and APB, scan, clocks and resets on the
+south edge with ``core_clk`` near its middle. Signal pins are on M4 (west and
+east) and M5 (south).
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the cell rails. M5 (5.4 um pitch), M6 (10.8 um) and M7
+(21.6 um) straps join them to M8 and M9 meshes at a 21.6 um pitch, and the
+block's supply pins are its M9 straps. Each macro's M4 supply bars are picked
+up by M5 straps at a 2.16 um pitch. The vias between M6 and M7 and between M8
+and M9 use a cut pitch that keeps the deck's via spacing.
+
+Clock tree
+~~~~~~~~~~
+
+Every register group that shares an enable has one clock gate in the RTL. A
+gate that serves registers spread over a large area would sit near the root,
+about 200 ps ahead of its registers, and its enable would lose that much of
+the cycle. Before the tree is built the flow therefore splits each gate into
+copies that serve at most 32 registers each, placed at the middle of their
+group. The copies share the gate's clock, enable and test enable.
+
+The tree is built from LVT buffers (BUFx4 to BUFx16f) with clock wires from
+M4 up and estimated on M5. The macros leave the tree while it is built. Each
+is then hung on the ungated clock net near its clock pin, directly or through
+a buffer of its own, that puts it about 50 ps ahead of the registers that
+drive its inputs. The port delays are set again on the built tree, so that
+every budget counts from the registers' mean clock arrival, and setup and
+hold are repaired at the slow and fast corners.
+
+Routing
+~~~~~~~
+
+Signals use M2 to M7, with pin access on M1, and clocks M4 to M7. M8 and M9
+carry only the power meshes. After detailed routing every row is filled with
+plain filler cells and the taps are kept.

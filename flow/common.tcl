@@ -8,9 +8,20 @@ file mkdir $reports
 set_thread_count $::env(FLOW_THREADS)
 suppress_message STA 1212
 
-proc read_timing_views {} {
-  foreach file [liberty_files SS] {
-    read_liberty $file
+# Placement works at the slow corner alone. From the clock tree on, setup is repaired at the
+# slow corner and hold at the fast one, so both are loaded.
+proc read_timing_views {{corners {}}} {
+  if {![llength $corners]} {
+    foreach file [liberty_files SS] {
+      read_liberty $file
+    }
+    return
+  }
+  define_corners {*}[dict keys $corners]
+  dict for {corner library} $corners {
+    foreach file [liberty_files $library] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -80,22 +91,30 @@ proc report_stage {stage} {
   set_case_analysis 0 [get_ports scan_en]
   set func_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set func_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set func_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set func_hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
   utl::redirectStringBegin
   report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
   set func_paths [utl::redirectStringEnd]
   unset_case_analysis [get_ports scan_en]
+  set corners [sta::scenes]
 
   utl::redirectStringBegin
   puts "stage $stage"
-  puts "worst setup slack (func, SS, ps): [format %.1f $func_worst]"
-  puts "total negative slack (func, SS, ps): [format %.1f $func_total]"
-  puts "worst setup slack (scan enable free, SS, ps): [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+  puts "corners: $corners"
+  puts "worst setup slack (func, ps): [format %.1f $func_worst]"
+  puts "total negative setup slack (func, ps): [format %.1f $func_total]"
+  puts "worst hold slack (func, ps): [format %.1f $func_hold]"
+  puts "total negative hold slack (func, ps): [format %.1f $func_hold_total]"
+  puts "worst setup slack (scan enable free, ps): [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+  puts "worst hold slack (scan enable free, ps): [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
   report_design_area
   dict for {key value} $counts {
     puts [format "%-12s %8d" $key $value]
   }
   puts [format "%-12s %8.1f" SLVT_pct [expr {100.0 * [dict get $counts SLVT] / max(1, [dict get $counts cells])}]]
-  puts "\nworst path of each group, functional mode"
+  puts "\nworst setup and hold path of each group, functional mode"
   puts $func_paths
   set text [utl::redirectStringEnd]
   puts $text

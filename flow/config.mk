@@ -2,7 +2,9 @@
 # Make exports them to the Tcl stages, and scripts/check_floorplan.py reads the same lines.
 
 # machine
+# Results repeat exactly only at the same thread counts.
 FLOW_THREADS = 6
+ROUTE_THREADS = 12
 
 # synthesis
 CLOCK_PERIOD_PS = 1000
@@ -10,13 +12,14 @@ VT_ORDER = LVT RVT SLVT
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # floorplan
-# The plan's trial outline. The outline from 54% starting utilization (macros counted)
-# replaces it at RTL freeze, and the utilization window then narrows around 54%.
-CORE_WIDTH = 240
-CORE_HEIGHT = 150
+# The outline gives 54% starting utilization (synthesized cells and macros over the core) at
+# a 1.6:1 aspect, on the site and row grid. Scan flops, taps and repair buffers add to it, so
+# the placed design is held between 54 and 60%.
+CORE_WIDTH = 256.554
+CORE_HEIGHT = 160.38
 CORE_MARGIN = 2.16
-UTILIZATION_MIN = 60
-UTILIZATION_MAX = 68
+UTILIZATION_MIN = 54
+UTILIZATION_MAX = 60
 MACRO_MASTER = fakeram7_256x256
 MACRO_ORIENTATIONS = MY R0 MY R0
 MACRO_CHANNEL = 20
@@ -29,11 +32,33 @@ PIN_LAYER_VERTICAL = M5
 SUPPLY_PIN_LAYER = M9
 
 # placement
+# The specification's cap on SLVT cells, which the floorplan check holds
+SLVT_MAX_PCT = 35
 PLACE_DENSITY = 0.66
 GPL_TIMING_DRIVEN = 1
 SCAN_CHAINS = 16
 SCAN_BALANCE_PCT = 5
 
+# clock tree
+CLOCK_GATE_SINKS = 32
+MIN_CLOCK_LAYER = M4
+CLOCK_WIRE_LAYER = M5
+CTS_BUFFER_SIZES = 4 8 12f 16f
+CTS_CLUSTER_SIZE = 20
+CTS_CLUSTER_DIAMETER = 20
+MACRO_CLOCK_LEAD_PS = 50
+MACRO_TAP_BUFFER_SIZE = 4
+MACRO_TAP_RADIUS = 60
+MACRO_TAP_TRIALS = 4
+MACRO_CLOCK_TOLERANCE_PS = 12
+SETUP_MARGIN_PS = 10
+HOLD_MARGIN_PS = 15
+HOLD_BUFFER_PCT = 20
+
 # routing
+# Signals on M2 to M7, clocks from M4 up. The share of tracks that global routing leaves free
+# is largest on M2 and M3, which also carry the cells' pin access.
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
+ROUTING_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2
+DETAILED_ROUTE_ITERATIONS = 64

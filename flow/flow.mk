@@ -20,9 +20,17 @@ export FLOW_THREADS CLOCK_PERIOD_PS VT_ORDER DONT_USE_CELLS
 export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_MASTER MACRO_ORIENTATIONS MACRO_CHANNEL MACRO_HALO
 export TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SUPPLY_PIN_LAYER
 export PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_CHAINS SCAN_BALANCE_PCT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export CLOCK_GATE_SINKS MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export MACRO_CLOCK_LEAD_PS MACRO_TAP_BUFFER_SIZE MACRO_TAP_RADIUS MACRO_TAP_TRIALS MACRO_CLOCK_TOLERANCE_PS MACRO_HALO SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PCT
+export ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS
 
 PINNED := taskset -c $(FLOW_CPUS)
 OPENROAD := $(PINNED) openroad -exit -no_splash -threads $(FLOW_THREADS)
+ROUTE_CPUS ?= 0-11
+ROUTE_OPENROAD := taskset -c $(ROUTE_CPUS) openroad -exit -no_splash -threads $(ROUTE_THREADS)
+# OpenROAD reads a stage's main script line by line as it runs, so each stage runs a copy of
+# it, and the script may be edited meanwhile.
+stage_script = $(shell mkdir -p $(FLOW_OUT)/scripts && cp $(1) $(FLOW_OUT)/scripts/ && echo $(FLOW_OUT)/scripts/$(notdir $(1)))
 OPENROAD_PYTHON := $(PINNED) openroad -python -exit
 LOGS := $(FLOW_OUT)/logs
 STAMPS := $(FLOW_OUT)/stamps
@@ -43,13 +51,31 @@ place_files := $(FLOW_OUT)/2_2_scan.odb flow/place_detail.tcl $(OPENROAD_COMMON)
 place_settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER VT_ORDER
 checks_files := $(FLOW_OUT)/2_2_scan.odb flow/check_placed.tcl $(OPENROAD_COMMON)
 checks_settings := VT_ORDER
+repair_settings := SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PCT MIN_CLOCK_LAYER CLOCK_WIRE_LAYER \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER VT_ORDER DONT_USE_CELLS
+cts_files := $(FLOW_OUT)/2_place.odb flow/cts.tcl $(OPENROAD_COMMON)
+cts_settings := $(repair_settings) CLOCK_GATE_SINKS CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_MASTER \
+  MACRO_CLOCK_LEAD_PS MACRO_TAP_BUFFER_SIZE MACRO_TAP_RADIUS MACRO_TAP_TRIALS MACRO_CLOCK_TOLERANCE_PS MACRO_HALO
+grt_files := $(FLOW_OUT)/3_cts.odb flow/route_global.tcl $(OPENROAD_COMMON)
+grt_settings := $(repair_settings) ROUTING_ADJUSTMENTS
+route_files := $(FLOW_OUT)/4_grt.odb flow/route_detail.tcl $(OPENROAD_COMMON)
+route_settings := ROUTE_THREADS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS VT_ORDER
+final_files := $(FLOW_OUT)/5_route.odb flow/finish.tcl $(OPENROAD_COMMON)
+final_settings := VT_ORDER
+gds_files := $(FLOW_OUT)/6_final.odb flow/platform.tcl flow/gds.sh
+gds_settings := VT_ORDER MACRO_MASTER
 
-.PHONY: synth floorplan place ci-flow floorplan-check early flow-clean FORCE
+.PHONY: synth floorplan place cts grt route final gds ci-flow floorplan-check early flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 place: $(FLOW_OUT)/2_place.odb $(FLOW_OUT)/reports/placed.png
+cts: $(FLOW_OUT)/3_cts.odb
+grt: $(FLOW_OUT)/4_grt.odb
+route: $(FLOW_OUT)/5_route.odb
+final: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/routed.png
+gds: $(FLOW_OUT)/6_final.gds
 
 # The CI part of the flow, in its own folder: synthesis through global placement (without
 # the timing-driven passes) and scan stitching, then the checks of constraints, macros,
@@ -66,25 +92,49 @@ $(STAMPS)/floorplan.hash: $(FLOW_OUT)/synth.v
 $(STAMPS)/global.hash: $(FLOW_OUT)/1_floorplan.odb
 $(STAMPS)/scan.hash: $(FLOW_OUT)/2_1_global.odb
 $(STAMPS)/place.hash $(STAMPS)/checks.hash: $(FLOW_OUT)/2_2_scan.odb
+$(STAMPS)/cts.hash: $(FLOW_OUT)/2_place.odb
+$(STAMPS)/grt.hash: $(FLOW_OUT)/3_cts.odb
+$(STAMPS)/route.hash: $(FLOW_OUT)/4_grt.odb
+$(STAMPS)/final.hash: $(FLOW_OUT)/5_route.odb
+$(STAMPS)/gds.hash: $(FLOW_OUT)/6_final.odb
 
 $(FLOW_OUT)/synth.v: $(STAMPS)/synth.hash
 	TMPDIR=/tmp $(PINNED) yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
 
 $(FLOW_OUT)/1_floorplan.odb: $(STAMPS)/floorplan.hash
-	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/1_floorplan.log 2>&1 || { tail -30 $(LOGS)/1_floorplan.log; exit 1; }
+	$(OPENROAD) $(call stage_script,flow/floorplan.tcl) > $(LOGS)/1_floorplan.log 2>&1 || { tail -30 $(LOGS)/1_floorplan.log; exit 1; }
 
 $(FLOW_OUT)/2_1_global.odb: $(STAMPS)/global.hash
-	$(OPENROAD) flow/place_global.tcl > $(LOGS)/2_1_global.log 2>&1 || { tail -30 $(LOGS)/2_1_global.log; exit 1; }
+	$(OPENROAD) $(call stage_script,flow/place_global.tcl) > $(LOGS)/2_1_global.log 2>&1 || { tail -30 $(LOGS)/2_1_global.log; exit 1; }
 
 $(FLOW_OUT)/2_2_scan.odb: $(STAMPS)/scan.hash
 	$(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_OUT)/2_1_global.odb $@ $(FLOW_OUT)/reports/scan_chains.txt \
 	  > $(LOGS)/2_2_scan.log 2>&1 || { tail -30 $(LOGS)/2_2_scan.log; exit 1; }
 
 $(FLOW_OUT)/2_place.odb: $(STAMPS)/place.hash
-	$(OPENROAD) flow/place_detail.tcl > $(LOGS)/2_place.log 2>&1 || { tail -30 $(LOGS)/2_place.log; exit 1; }
+	$(OPENROAD) $(call stage_script,flow/place_detail.tcl) > $(LOGS)/2_place.log 2>&1 || { tail -30 $(LOGS)/2_place.log; exit 1; }
+
+$(FLOW_OUT)/3_cts.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) $(call stage_script,flow/cts.tcl) > $(LOGS)/3_cts.log 2>&1 || { tail -30 $(LOGS)/3_cts.log; exit 1; }
+
+$(FLOW_OUT)/4_grt.odb: $(STAMPS)/grt.hash
+	$(OPENROAD) $(call stage_script,flow/route_global.tcl) > $(LOGS)/4_grt.log 2>&1 || { tail -30 $(LOGS)/4_grt.log; exit 1; }
+
+$(FLOW_OUT)/5_route.odb: $(STAMPS)/route.hash
+	$(ROUTE_OPENROAD) $(call stage_script,flow/route_detail.tcl) > $(LOGS)/5_route.log 2>&1 || { tail -30 $(LOGS)/5_route.log; exit 1; }
+
+$(FLOW_OUT)/6_final.odb: $(STAMPS)/final.hash
+	$(OPENROAD) $(call stage_script,flow/finish.tcl) > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
+
+$(FLOW_OUT)/6_final.gds: $(STAMPS)/gds.hash
+	$(PINNED) bash flow/gds.sh > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
+
+$(FLOW_OUT)/reports/routed.png: $(FLOW_OUT)/6_final.odb scripts/layout_picture.py
+	$(OPENROAD_PYTHON) scripts/layout_picture.py $(FLOW_OUT)/6_final.odb $@ \
+	  > $(LOGS)/picture_routed.log 2>&1 || { tail -30 $(LOGS)/picture_routed.log; exit 1; }
 
 $(FLOW_OUT)/reports/2_2_scan_checks.txt: $(STAMPS)/checks.hash
-	CHECK_DB=$(FLOW_OUT)/2_2_scan.odb $(OPENROAD) flow/check_placed.tcl > $(LOGS)/2_2_scan_checks.log 2>&1 \
+	CHECK_DB=$(FLOW_OUT)/2_2_scan.odb $(OPENROAD) $(call stage_script,flow/check_placed.tcl) > $(LOGS)/2_2_scan_checks.log 2>&1 \
 	  || { tail -30 $(LOGS)/2_2_scan_checks.log; exit 1; }
 
 $(FLOW_OUT)/reports/placed.png: $(FLOW_OUT)/2_place.odb scripts/layout_picture.py

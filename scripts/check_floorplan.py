@@ -1,7 +1,7 @@
 """Holds a placed design to the floorplan and scan targets of the flow settings.
 
 The rules are utilization, keep-outs around the macros, pin sides and order, the macro row,
-the scan chains and the routing layers. Every rule is checked and printed, and the script
+the scan chains, the routing layers and the share of SLVT cells. Every rule is checked and printed, and the script
 fails if any rule fails, or with --expect-fail if the rules listed in the given file do not
 all fail. It reads an .odb, or a .def with the ASAP7 views of the installed platform.
 
@@ -305,6 +305,24 @@ def check_layers(block, settings):
     return problems, f"top signal layer {top}, {wires} routed nets"
 
 
+def check_vt_mix(block, settings):
+    counts = {tag: 0 for tag in VT_TAGS.values()}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock() or name.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", name)
+        if match is None:
+            raise ValueError(f"cell {name} has no flavour")
+        counts[match.group(1)] += 1
+    cells = sum(counts.values())
+    share = 100.0 * counts["SL"] / max(1, cells)
+    limit = float(settings["SLVT_MAX_PCT"])
+    problems = [] if share <= limit else [f"SLVT share {share:.1f}% is above {limit:g}%"]
+    return problems, f"{cells} cells, SLVT {share:.1f}%, LVT {100.0 * counts['L'] / max(1, cells):.1f}%"
+
+
 RULES = {
     "utilization": check_utilization,
     "keep-outs": check_keep_outs,
@@ -312,6 +330,7 @@ RULES = {
     "macro row": check_macro_row,
     "scan chains": check_chains,
     "routing layers": check_layers,
+    "vt mix": check_vt_mix,
 }
 
 

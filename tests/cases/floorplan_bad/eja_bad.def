@@ -9,7 +9,7 @@ ROW core_bottom asap7sc7p5t 2160 2160 FS DO 4444 BY 1 STEP 54 0 ;
 ROW under_macros asap7sc7p5t 2160 100020 FS DO 4444 BY 1 STEP 54 0 ;
 ROW core_top asap7sc7p5t 2160 151740 N DO 4444 BY 1 STEP 54 0 ;
 
-COMPONENTS 9 ;
+COMPONENTS 12 ;
 - bank0_macro fakeram7_256x256 + FIXED ( 60000 60000 ) N ;
 - bank1_macro fakeram7_256x256 + FIXED ( 100000 60000 ) N ;
 - bank2_macro fakeram7_256x256 + FIXED ( 140000 60000 ) FN ;
@@ -19,6 +19,9 @@ COMPONENTS 9 ;
 - apb_reg SDFHx1_ASAP7_75t_L + PLACED ( 30000 2160 ) FS ;
 - u_sync.meta_q_reg SDFHx1_ASAP7_75t_L + PLACED ( 40000 2160 ) FS ;
 - loose_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 50000 2160 ) FS ;
+- fast_inverter_0 INVx2_ASAP7_75t_SL + PLACED ( 60000 2160 ) FS ;
+- fast_inverter_1 INVx2_ASAP7_75t_SL + PLACED ( 61000 2160 ) FS ;
+- fast_inverter_2 INVx2_ASAP7_75t_SL + PLACED ( 62000 2160 ) FS ;
 END COMPONENTS
 
 PINS 11 ;

@@ -1,0 +1,288 @@
+# Clock tree, macro clock taps, port budgets on the built tree, setup and hold repair
+
+source flow/common.tcl
+
+read_timing_views {slow SS fast FF}
+read_db $out/2_place.odb
+set_dont_use [split $::env(DONT_USE_CELLS)]
+read_constraints
+set_parasitics_estimate
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock wires are estimated on the layer that carries the trunks, not the platform's
+# average, which is nearly three times as resistive.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# macro clock pins
+# The macros leave the register tree and are hung on it afterwards, ahead of their channel
+# registers, so that their inputs need no hold buffers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(MACRO_MASTER)} continue
+  set pin [$inst findITerm clk]
+  dict set macro_clocks [$inst getName] [$pin getNet]
+  $pin disconnect
+}
+
+# clock gate split
+# A gate that drives registers across a large part of the block sits near the root, about
+# 200 ps ahead of its registers, and its enable loses that much of the cycle. Each gate is
+# therefore cloned so that every copy drives one compact group of registers, and the tree
+# below each copy stays one buffer deep. The copies share the gate's clock, enable and test
+# enable.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set gate_limit $::env(CLOCK_GATE_SINKS)
+set split_report {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set groups [split_sinks $sinks $gate_limit]
+  set copy 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 0}]
+    set ys [lmap sink $group {lindex $sink 1}]
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set y [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    if {$copy == 0} {
+      set target $gate
+    } else {
+      set target [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy]
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$copy]
+      $copy_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$target findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    $target setLocation $x $y
+    $target setPlacementStatus PLACED
+    incr copy
+  }
+  lappend split_report [format "%-56s %5d registers, %3d copies" [$gate getName] [llength $sinks] $copy]
+}
+# Each enable now reaches many copies, so its net is buffered again.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+set file [open $reports/3_clock_gates.txt w]
+puts $file [join $split_report \n]
+close $file
+utl::info FLW 22 "[llength $split_report] clock gates split into groups of at most $gate_limit registers"
+
+# register tree
+# Sinks are clustered, and trunk buffers are large LVT cells, as the first flavour gives.
+set clock_buffers [lmap size $::env(CTS_BUFFER_SIZES) {expr {"BUFx${size}_ASAP7_75t_$first_vt"}}]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# macro taps
+# Each macro is hung on an ungated clock net that passes near its clock pin, directly or
+# through a buffer of its own, whichever puts it closest to the target lead on its channel
+# registers (those that drive the macro's inputs). The few best candidates by estimate are
+# tried on the real tree and the best kept.
+set ungated {}
+set queue [list [[$block findBTerm core_clk] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  lappend ungated $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+
+# Clock arrival at a pin at the slow corner, midway between early and late, in ps
+proc pin_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [expr {[dict get $arrivals core_clk slow] * 1e12}]
+}
+
+proc mean_arrival {pin_names} {
+  set arrivals [lmap pin $pin_names {pin_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Hangs the macro's clock pin on the net, through a new buffer if asked; returns the buffer.
+proc hang_macro {macro net buffered} {
+  global block tap_buffer
+  set clock_pin [$macro findITerm clk]
+  if {!$buffered} {
+    $clock_pin connect $net
+    return ""
+  }
+  set name [$macro getName]
+  set tap_net [odb::dbNet_create $block clock_tap_$name]
+  $tap_net setSigType CLOCK
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] clock_tap_buffer_$name]
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  $clock_pin connect $tap_net
+  # The buffer goes just outside the macro's keep-out, on the channel side of its pins.
+  lassign [$clock_pin getAvgXY] found x y
+  set box [$macro getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {round(($::env(MACRO_HALO) + 0.5) * $dbu)}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $clearance - [[$tap getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $clearance}]
+  }
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  return $tap
+}
+
+proc unhang_macro {macro tap} {
+  set clock_pin [$macro findITerm clk]
+  set tap_net [$clock_pin getNet]
+  $clock_pin disconnect
+  if {$tap ne ""} {
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $tap_net
+  }
+}
+
+set lead $::env(MACRO_CLOCK_LEAD_PS)
+set radius [expr {$::env(MACRO_TAP_RADIUS) * $dbu}]
+set tap_buffer BUFx$::env(MACRO_TAP_BUFFER_SIZE)_ASAP7_75t_$first_vt
+set tap_report {}
+dict for {macro_name clock_net} $macro_clocks {
+  set macro [$block findInst $macro_name]
+  set launch_clock_pins {}
+  foreach pin [get_pins -of_objects [get_cells $macro_name] -filter "direction == input"] {
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      set start_name [get_full_name $start]
+      if {[string match */* $start_name] && ![string match $macro_name/* $start_name]} {
+        lappend launch_clock_pins $start_name
+      }
+    }
+  }
+  set launch_clock_pins [lsort -unique $launch_clock_pins]
+  set target [expr {[mean_arrival $launch_clock_pins] - $lead}]
+
+  # The estimate takes the arrival at the net's pin nearest the macro, and about 20 ps for a
+  # tap buffer.
+  lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
+  set ranked {}
+  foreach net $ungated {
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance <= $radius && (![llength $nearest] || $distance < [lindex $nearest 0])} {
+        set nearest [list $distance $iterm]
+      }
+    }
+    if {![llength $nearest]} continue
+    lassign $nearest distance iterm
+    set arrival [pin_arrival [iterm_name $iterm]]
+    foreach buffered {0 1} {
+      set estimate [expr {$arrival + 20.0 * $buffered}]
+      lappend ranked [list [expr {abs($estimate - $target)}] $net $buffered [expr {double($distance) / $dbu}]]
+    }
+  }
+  if {![llength $ranked]} {
+    utl::error FLW 21 "no ungated clock net within $::env(MACRO_TAP_RADIUS) um of $macro_name/clk"
+  }
+
+  # Each trial needs a full timing update, so the trials stop at the first candidate within
+  # the tolerance.
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(MACRO_TAP_TRIALS) - 1}]] {
+    lassign $candidate estimate_error net buffered distance
+    set tap [hang_macro $macro $net $buffered]
+    detailed_placement
+    estimate_parasitics -placement
+    set channel_mean [mean_arrival $launch_clock_pins]
+    set macro_arrival [pin_arrival $macro_name/clk]
+    set error [expr {abs($channel_mean - $macro_arrival - $lead)}]
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $net $buffered $distance]
+    }
+    if {$error <= $::env(MACRO_CLOCK_TOLERANCE_PS)} break
+    unhang_macro $macro $tap
+  }
+  if {$error > $::env(MACRO_CLOCK_TOLERANCE_PS)} {
+    lassign $best error net buffered distance
+    hang_macro $macro $net $buffered
+  }
+  dict set tap_report $macro_name [list $launch_clock_pins [$net getName] $buffered $distance]
+}
+detailed_placement
+estimate_parasitics -placement
+
+utl::redirectStringBegin
+puts [format "%-48s %8s %8s %8s  %s" macro channel macro lead source]
+dict for {macro_name entry} $tap_report {
+  lassign $entry launch_clock_pins net_name buffered distance
+  set channel_mean [mean_arrival $launch_clock_pins]
+  set macro_arrival [pin_arrival $macro_name/clk]
+  puts [format "%-48s %8.1f %8.1f %8.1f  %s%s (%.1f um)" $macro_name $channel_mean $macro_arrival \
+    [expr {$channel_mean - $macro_arrival}] $net_name [expr {$buffered ? " through a tap buffer" : ""}] $distance]
+}
+set tap_text [utl::redirectStringEnd]
+puts $tap_text
+set file [open $reports/3_macro_clock.txt w]
+puts $file "clock arrivals at the slow corner, ps (channel: mean over the registers that drive the macro)"
+puts $file $tap_text
+close $file
+
+# port budgets
+# The constraints are read again on the built tree, so that every port delay counts from
+# the registers' mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/3_clock_skew.txt
+report_stage 3_cts_tree
+
+# setup and hold repair
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 3_cts
+write_db $out/3_cts.odb

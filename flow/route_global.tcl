@@ -1,0 +1,43 @@
+# Global route, repair on routed parasitics, guides for the detailed router
+
+source flow/common.tcl
+
+read_timing_views {slow SS fast FF}
+read_db $out/3_cts.odb
+set_dont_use [split $::env(DONT_USE_CELLS)]
+set ::clock_tree_built 1
+read_constraints
+set_parasitics_estimate
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Each layer keeps a share of its tracks for the detailed router. M2 and M3 carry the cell pin
+# access and the rails' vias, so they keep the most.
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/4_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 4_grt_routed
+
+# repair on routed parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/4_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/4_congestion_repair_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_stage 4_grt
+write_guides $out/4_grt.guide
+write_db $out/4_grt.odb
