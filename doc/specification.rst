@@ -815,8 +815,9 @@ M4 up and estimated on M5. The macros leave the tree while it is built. Each
 is then hung on the ungated clock net near its clock pin, directly or through
 a buffer of its own, that puts it about 50 ps ahead of the registers that
 drive its inputs. The port delays are set again on the built tree, so that
-every budget counts from the registers' mean clock arrival, and setup and
-hold are repaired at the slow and fast corners.
+every budget counts from the registers' mean clock arrival, and setup is
+repaired at the slow corner. Hold is repaired at the fast corner after global
+routing, with 8 ps of margin.
 
 Routing
 ~~~~~~~

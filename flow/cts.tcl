@@ -1,4 +1,4 @@
-# Clock tree, macro clock taps, port budgets on the built tree, setup and hold repair
+# Clock tree, macro clock taps, port budgets on the built tree, setup repair
 
 source flow/common.tcl
 
@@ -201,8 +201,9 @@ dict for {macro_name clock_net} $macro_clocks {
   set launch_clock_pins [lsort -unique $launch_clock_pins]
   set target [expr {[mean_arrival $launch_clock_pins] - $lead}]
 
-  # The estimate takes the arrival at the net's pin nearest the macro, and about 20 ps for a
-  # tap buffer.
+  # The estimate takes the arrival at the net's pin nearest the macro, about 20 ps for a tap
+  # buffer and 0.3 ps for each micrometre of wire it drives. A direct connection is only
+  # taken for a net that passes close by, to keep the load on the tree small.
   lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
   set ranked {}
   foreach net $ungated {
@@ -217,9 +218,11 @@ dict for {macro_name clock_net} $macro_clocks {
     if {![llength $nearest]} continue
     lassign $nearest distance iterm
     set arrival [pin_arrival [iterm_name $iterm]]
+    set microns [expr {double($distance) / $dbu}]
     foreach buffered {0 1} {
-      set estimate [expr {$arrival + 20.0 * $buffered}]
-      lappend ranked [list [expr {abs($estimate - $target)}] $net $buffered [expr {double($distance) / $dbu}]]
+      if {!$buffered && $microns > $::env(MACRO_TAP_DIRECT)} continue
+      set estimate [expr {$arrival + 20.0 * $buffered + 0.3 * $microns}]
+      lappend ranked [list [expr {abs($estimate - $target)}] $net $buffered $microns]
     }
   }
   if {![llength $ranked]} {
@@ -277,9 +280,10 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/3_clock_skew.txt
 report_stage 3_cts_tree
 
-# setup and hold repair
+# setup repair
+# Hold is repaired once, on global-route parasitics. Each hold endpoint needs a full timing
+# update at two corners, which took 20 minutes here for the scan-input paths alone.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
