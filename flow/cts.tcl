@@ -201,9 +201,10 @@ dict for {macro_name clock_net} $macro_clocks {
   set launch_clock_pins [lsort -unique $launch_clock_pins]
   set target [expr {[mean_arrival $launch_clock_pins] - $lead}]
 
-  # The estimate takes the arrival at the net's pin nearest the macro, about 20 ps for a tap
-  # buffer and 0.3 ps for each micrometre of wire it drives. A direct connection is only
-  # taken for a net that passes close by, to keep the load on the tree small.
+  # The estimate takes the arrival at the net's pin nearest the macro, the tap buffer's delay
+  # into the macro's 25 fF clock pin, and 0.3 ps for each micrometre of wire. A direct
+  # connection is only taken for a net that passes close by, to keep the load on the tree
+  # small.
   lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
   set ranked {}
   foreach net $ungated {
@@ -221,7 +222,7 @@ dict for {macro_name clock_net} $macro_clocks {
     set microns [expr {double($distance) / $dbu}]
     foreach buffered {0 1} {
       if {!$buffered && $microns > $::env(MACRO_TAP_DIRECT)} continue
-      set estimate [expr {$arrival + 20.0 * $buffered + 0.3 * $microns}]
+      set estimate [expr {$arrival + $::env(MACRO_TAP_BUFFER_PS) * $buffered + 0.3 * $microns}]
       lappend ranked [list [expr {abs($estimate - $target)}] $net $buffered $microns]
     }
   }
