@@ -31,10 +31,21 @@ global_route -end_incremental -congestion_report_file $reports/4_congestion_repa
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/4_congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/4_congestion_repair_setup.rpt
+estimate_parasitics -global_routing
+report_stage 4_grt_setup
+
+# hold repair
+# On global-route parasitics every hold buffer reroutes its nets at once, and the repair had
+# not ended after 40 minutes. It works on placement parasitics, and the new buffers are
+# routed afterwards.
+global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/4_congestion_repair_hold.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 
