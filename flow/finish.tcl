@@ -9,16 +9,30 @@ read_constraints
 set block [ord::get_db_block]
 
 # fill
-# Plain fill only. Decap cells placed after routing can break the spacing to wires.
-filler_placement [lmap size {"" xp5} {expr {"FILLER${size}_ASAP7_75t_$first_vt"}}]
+# Plain fill only, of every flavour, since a gap takes the implant of its neighbours. Decap
+# cells placed after routing can break the spacing to wires.
+set fillers {}
+foreach vt $vt_order {
+  foreach size {"" xp5} {
+    lappend fillers FILLER${size}_ASAP7_75t_[dict get $vt_tags $vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $out/6_final.odb
 write_def $out/6_final.def
-set physical_only [lmap master [get_lib_cells {TAPCELL* FILLER*}] {get_name $master}]
-write_verilog -remove_cells [lsort -unique $physical_only] $out/6_final.v
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $out/6_final.v
 
 # extraction
 define_process_corner -ext_model_index 0 X

@@ -23,6 +23,6 @@ cp "$platform/lef/asap7_tech_1x_201209.lef" "$work/klayout_tech.lef"
 # stream
 # The SRAM macro ships without a layout, so its cell stays an empty box.
 GDS_ALLOW_EMPTY="$MACRO_MASTER" klayout -zz -rd design_name="$DESIGN_TOP" -rd in_def="$FLOW_OUT/6_final.def" \
-  -rd in_files="${cell_gds[*]}" -rd seal_file="" -rd out_file="$FLOW_OUT/6_final.gds.new" \
+  -rd in_files="${cell_gds[*]}" -rd seal_file="" -rd out_file="$FLOW_OUT/6_final.partial.gds" \
   -rd tech_file="$work/klayout.lyt" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
-mv "$FLOW_OUT/6_final.gds.new" "$FLOW_OUT/6_final.gds"
+mv "$FLOW_OUT/6_final.partial.gds" "$FLOW_OUT/6_final.gds"

@@ -1,6 +1,7 @@
 # Detailed route on the global-route guides
 
 source flow/common.tcl
+set_thread_count $::env(ROUTE_THREADS)
 
 read_db $out/4_grt.odb
 read_guides $out/4_grt.guide
@@ -8,7 +9,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $out/logs/5_route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -or_seed 1 -verbose 1
 
 set unrouted [llength [lsearch -all -inline -not [lmap net [[ord::get_db_block] getNets] {
