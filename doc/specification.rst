@@ -734,7 +734,10 @@ clock gate is open through its test enable.
 Scan is full, with 16 chains. Chains 0 to 14 hold the ``core_clk`` registers,
 balanced within 5%, and chain 15 holds the ``pclk`` registers, so no chain
 mixes clocks. Flops are swapped to scan flops and stitched by location after
-placement. No chain ends on the first stage of a synchronizer. The scan ports
+placement. The flops behind one clock gate pass through a chain together, in
+compact groups of at most 16, so that chain neighbours mostly share a leaf
+clock and their shift paths need no hold buffer. No chain ends on the first
+stage of a synchronizer. The scan ports
 stand in the RTL with ``scan_out`` tied low until the flow stitches the
 chains.
 

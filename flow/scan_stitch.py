@@ -5,6 +5,10 @@ chain 15 the pclk flip-flops. Each chain climbs the west half of its strip and c
 the east half, so it starts and ends near its two ports on the south edge. A synchronizer's
 first stage is always followed by its own second stage, so no chain ends on it.
 
+Flip-flops behind one clock gate pass through the chain together, in compact groups. The
+clock-tree stage splits every gate by location in the same way, so most neighbours in a chain
+share a leaf clock, and the shift path between them needs no hold buffer.
+
 Run as: openroad -python -exit flow/scan_stitch.py IN.odb OUT.odb REPORT
 """
 
@@ -16,6 +20,7 @@ import odb
 CORE_CHAINS = int(os.environ["SCAN_CHAINS"]) - 1
 BALANCE_PCT = float(os.environ["SCAN_BALANCE_PCT"])
 BAND_UM = 2.16
+GROUP_FLOPS = 16
 
 
 def fail(message):
@@ -68,6 +73,26 @@ def data_loads(net):
             elif master.startswith(("BUF", "INV", "HB")):
                 pending += [i.getNet() for i in inst.getITerms() if i.isOutputSignal()]
     return found
+
+
+def gate_of(flop):
+    """The clock gate that drives a flip-flop's clock pin directly, or None."""
+    source = driver(flop.findITerm("CLK").getNet())
+    if source is not None and source.getInst().getMaster().getName().startswith("ICG"):
+        return source.getInst().getName()
+    return None
+
+
+def bisect(flops, limit):
+    """Groups of at most limit flip-flops, halving the longer side of the spread each time."""
+    if len(flops) <= limit:
+        return [flops]
+    xs = [centre(flop)[0] for flop in flops]
+    ys = [centre(flop)[1] for flop in flops]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    ordered = sorted(flops, key=lambda flop: centre(flop)[axis])
+    half = len(ordered) // 2
+    return bisect(ordered[:half], limit) + bisect(ordered[half:], limit)
 
 
 def centre(inst):
@@ -161,12 +186,23 @@ def main():
     chains = []
     for clock, parts in (("core_clk", CORE_CHAINS), ("pclk", 1)):
         units = []
+        gated = {}
         for inst in domains[clock]:
             if inst.getName() in second_stages:
+                continue
+            gate = gate_of(inst)
+            if gate is not None and inst.getName() not in pairs:
+                gated.setdefault(gate, []).append(inst)
                 continue
             x, y = centre(inst)
             members = [inst] + ([pairs[inst.getName()]] if inst.getName() in pairs else [])
             units.append({"x": x, "y": y, "flops": members})
+        for gate in sorted(gated):
+            for group in bisect(gated[gate], GROUP_FLOPS):
+                points = [centre(flop) for flop in group]
+                x = sum(point[0] for point in points) / len(points)
+                y = sum(point[1] for point in points) / len(points)
+                units.append({"x": x, "y": y, "flops": sorted(group, key=lambda flop: centre(flop))})
         for group in split_by_count(units, parts):
             chains.append((clock, [flop for unit in snake(group, dbu) for flop in unit["flops"]]))
 
