@@ -150,9 +150,12 @@ Ports
      - shift_clk
      - chain outputs, low until the chains are stitched
 
-Every input is registered at its edge and every output comes from a register,
-except ``m_axis_tready``, which steers the load enable of the output registers
-in the same cycle as AXI4-Stream requires.
+Every output comes from a register. Every input is registered at its edge,
+with two exceptions. ``m_axis_tready`` steers the load enable of the output
+registers in the same cycle, as AXI4-Stream requires. ``s_axis_tvalid`` and
+``s_axis_tlast`` pass about four gates into the window's valid, ready and
+record registers, because the registered ``s_axis_tready`` must predict the
+window's room for the next cycle from the beat being taken.
 
 Sample input
 ------------

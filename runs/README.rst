@@ -38,3 +38,39 @@ uncertainty in.
      - not routed
      - not routed
      - 23,136 (cells, taps and macros)
+   * - placement-54 (no record)
+     - RTL 213cd4d without the commit cycle, flow c64eb21
+     - detailed placement and repair, 256.446 x 160.38 um core
+     - +2.6
+     - 0.0
+     - +7.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 23,015 (56%)
+   * - `clock-tree-1 <clock-tree-1.rst>`_ (cts-trial)
+     - RTL 3b630c3, flow before c64eb21
+     - clock tree, setup repair not finished
+     - -150.5 (before repair)
+     - -7,484
+     - -66.6 (before repair)
+     - not routed
+     - not routed
+     - 23,398
+   * - `clock-tree-1 <clock-tree-1.rst>`_ (cts-54)
+     - as placement-54
+     - clock tree and repair; database lost
+     - -9.9 (after setup repair)
+     - -10.2
+     - -80.4 (before repair)
+     - not routed
+     - not routed
+     - 23,557
+   * - `freeze-1 <freeze-1.rst>`_
+     - RTL 213cd4d, flow c64eb21 to c8fc3bd
+     - global route with setup and hold repair; detailed route stopped unfinished
+     - -25.3
+     - -63.7
+     - -0.9
+     - 0
+     - 21,725 after the first detailed-route iteration
+     - 23,788 (58%)
