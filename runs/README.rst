@@ -72,5 +72,5 @@ uncertainty in.
      - -63.7
      - -0.9
      - 0
-     - 21,725 after the first detailed-route iteration
+     - 21,725 after the first detailed-route iteration, 2,537 after the second
      - 23,788 (58%)

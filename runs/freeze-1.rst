@@ -200,8 +200,22 @@ rails' vias crowd:
    Total wire length = 544709 um.
 
 M2 and M3 carry 317 of the 545 mm of wire, while M5 to M7 carry 92 mm, well
-below their global-route share. The run was stopped unfinished when the
-session ended, so no routed database exists yet.
+below their global-route share. The second iteration took 52 minutes and
+left 2,537 violations, still mostly on M2 and M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2537.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     29      0     20      0
+   EOL                  0    199      0     20      0     21      0      0
+   Metal Spacing       41     48      0    477      0     17      0     11
+   Recheck              6    197      0    160      0     21      0      0
+   Short                0     95      3     75      0     14      0      1
+   eolKeepOut           0    906      0     84      0     88      0      4
+
+The run was stopped unfinished in its third iteration when the session
+ended, so no routed database exists yet.
 
 Not run
 -------

@@ -50,7 +50,7 @@ records are in `runs/`.
 | Hold, FF, after global route and repair | no negative slack | -0.9 ps, 3,376 hold buffers (2,420 on scan inputs) | freeze-1 |
 | SLVT share | at most 35% of cells | 19.0% of 88,588 cells after global route | freeze-1, `scripts/check_floorplan.py` |
 | Global-route overflow | none | 0 | freeze-1 |
-| Detailed route | no violation | stopped unfinished, 21,725 violations after the first of its iterations | freeze-1 |
+| Detailed route | no violation | stopped unfinished: 21,725 violations after its first iteration, 2,537 after the second | freeze-1 |
 | Port budgets, clock skew at ports, IR drop, DRC, LVS, power | as in the specification | not measured | not run |
 | Sign-off | SIGNOFF PASS | not run | |
 
