@@ -56,6 +56,8 @@ MACRO_CLOCK_TOLERANCE_PS = 12
 SETUP_MARGIN_PS = 10
 HOLD_MARGIN_PS = 8
 HOLD_BUFFER_PCT = 20
+# ECO: a cell may take a slower flavour for hold only with this much setup slack of its own
+HOLD_SWAP_SETUP_PS = 40
 
 # routing
 # Signals on M2 to M7, clocks from M4 up. The share of tracks that global routing leaves free

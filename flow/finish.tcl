@@ -3,7 +3,7 @@
 source flow/common.tcl
 
 read_timing_views {slow SS fast FF}
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]

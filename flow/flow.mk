@@ -21,7 +21,7 @@ export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_MASTER MACRO_ORIENTATIONS MACRO_
 export TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SUPPLY_PIN_LAYER
 export PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_CHAINS SCAN_BALANCE_PCT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export CLOCK_GATE_SINKS MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export MACRO_CLOCK_LEAD_PS MACRO_TAP_BUFFER_SIZE MACRO_TAP_BUFFER_PS MACRO_TAP_RADIUS MACRO_TAP_DIRECT MACRO_TAP_TRIALS MACRO_CLOCK_TOLERANCE_PS MACRO_HALO SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PCT
+export MACRO_CLOCK_LEAD_PS MACRO_TAP_BUFFER_SIZE MACRO_TAP_BUFFER_PS MACRO_TAP_RADIUS MACRO_TAP_DIRECT MACRO_TAP_TRIALS MACRO_CLOCK_TOLERANCE_PS MACRO_HALO SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PCT HOLD_SWAP_SETUP_PS
 export ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS
 
 PINNED := taskset -c $(FLOW_CPUS)
@@ -60,12 +60,14 @@ grt_files := $(FLOW_OUT)/3_cts.odb flow/route_global.tcl $(OPENROAD_COMMON)
 grt_settings := $(repair_settings) ROUTING_ADJUSTMENTS
 route_files := $(FLOW_OUT)/4_grt.odb flow/route_detail.tcl $(OPENROAD_COMMON)
 route_settings := ROUTE_THREADS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS VT_ORDER
-final_files := $(FLOW_OUT)/5_route.odb flow/finish.tcl $(OPENROAD_COMMON)
+eco_files := $(FLOW_OUT)/5_route.odb flow/eco.tcl $(OPENROAD_COMMON)
+eco_settings := VT_ORDER DONT_USE_CELLS HOLD_SWAP_SETUP_PS
+final_files := $(FLOW_OUT)/5_eco.odb flow/finish.tcl $(OPENROAD_COMMON)
 final_settings := VT_ORDER
 gds_files := $(FLOW_OUT)/6_final.odb flow/platform.tcl flow/gds.sh
 gds_settings := VT_ORDER MACRO_MASTER
 
-.PHONY: synth floorplan place cts grt route final gds ci-flow floorplan-check early flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco final gds views ci-flow floorplan-check early flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_OUT)/synth.v
@@ -74,8 +76,25 @@ place: $(FLOW_OUT)/2_place.odb $(FLOW_OUT)/reports/placed.png
 cts: $(FLOW_OUT)/3_cts.odb
 grt: $(FLOW_OUT)/4_grt.odb
 route: $(FLOW_OUT)/5_route.odb
+eco: $(FLOW_OUT)/5_eco.odb
 final: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/routed.png
 gds: $(FLOW_OUT)/6_final.gds
+
+# Hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the
+# constraints of both modes, gathered in one folder.
+VIEWS := $(FLOW_OUT)/views
+views: $(VIEWS)/eja.lef $(VIEWS)/eja_fast.lib $(FLOW_OUT)/6_final.gds
+	cp $(FLOW_OUT)/6_final.gds $(VIEWS)/eja.gds
+	cp $(FLOW_OUT)/6_final.v $(VIEWS)/eja.v
+	cp $(FLOW_OUT)/6_final.spef $(VIEWS)/eja.spef
+	cp constraints/eja_func.sdc constraints/eja_shift.sdc $(VIEWS)/
+
+$(VIEWS)/eja.lef $(VIEWS)/eja_slow.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=slow $(OPENROAD) $(call stage_script,flow/views.tcl) > $(LOGS)/views_slow.log 2>&1 || { tail -30 $(LOGS)/views_slow.log; exit 1; }
+
+$(VIEWS)/eja_fast.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEWS)/eja_slow.lib
+	VIEW_CORNER=fast $(OPENROAD) $(call stage_script,flow/views.tcl) > $(LOGS)/views_fast.log 2>&1 || { tail -30 $(LOGS)/views_fast.log; exit 1; }
 
 # The CI part of the flow, in its own folder: synthesis through global placement (without
 # the timing-driven passes) and scan stitching, then the checks of constraints, macros,
@@ -95,7 +114,8 @@ $(STAMPS)/place.hash $(STAMPS)/checks.hash: $(FLOW_OUT)/2_2_scan.odb
 $(STAMPS)/cts.hash: $(FLOW_OUT)/2_place.odb
 $(STAMPS)/grt.hash: $(FLOW_OUT)/3_cts.odb
 $(STAMPS)/route.hash: $(FLOW_OUT)/4_grt.odb
-$(STAMPS)/final.hash: $(FLOW_OUT)/5_route.odb
+$(STAMPS)/eco.hash: $(FLOW_OUT)/5_route.odb
+$(STAMPS)/final.hash: $(FLOW_OUT)/5_eco.odb
 $(STAMPS)/gds.hash: $(FLOW_OUT)/6_final.odb
 
 $(FLOW_OUT)/synth.v: $(STAMPS)/synth.hash
@@ -122,6 +142,9 @@ $(FLOW_OUT)/4_grt.odb: $(STAMPS)/grt.hash
 
 $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.hash
 	$(ROUTE_OPENROAD) $(call stage_script,flow/route_detail.tcl) > $(LOGS)/5_route.log 2>&1 || { tail -30 $(LOGS)/5_route.log; exit 1; }
+
+$(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.hash
+	$(OPENROAD) $(call stage_script,flow/eco.tcl) > $(LOGS)/5_eco.log 2>&1 || { tail -30 $(LOGS)/5_eco.log; exit 1; }
 
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/final.hash
 	$(OPENROAD) $(call stage_script,flow/finish.tcl) > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }

@@ -1,0 +1,133 @@
+# ECO on the routed database: timing on parasitics extracted from the routed wires, then the
+# remaining setup and hold misses repaired by threshold-voltage swaps alone.
+#
+# The kit's flavours of a cell differ only in their implant layers, so a swap moves no pin and
+# needs no new wire. An ECO with buffers needs the detailed router again, and on the freeze
+# run's database it started over on every net (a fifth of the block in nine minutes at 12
+# threads, with 33 GB in use), so buffers are left to the stages before routing.
+# Setup: cells on failing paths move to a faster flavour (RVT to LVT to SLVT).
+# Hold: cells on failing paths whose own setup slack allows it move to a slower flavour
+# (SLVT to LVT to RVT). Flip-flops, clock gates and clock-tree cells keep their flavour.
+
+source flow/common.tcl
+
+read_timing_views {slow SS fast FF}
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/5_route.spef
+}
+report_stage 5_route
+
+set flavour_order {R L SL}
+set swaps [dict create]
+
+# The flavour of a master name, or "" for cells that keep theirs.
+proc flavour {master_name} {
+  if {[regexp {^(DFF|SDF|ICG|TAPCELL|FILLER|DECAP|TIE)} $master_name]} { return "" }
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> tag]} { return $tag }
+  return ""
+}
+
+proc swapped_master {master_name step} {
+  global flavour_order
+  set tag [flavour $master_name]
+  set index [expr {[lsearch $flavour_order $tag] + $step}]
+  if {$tag eq "" || $index < 0 || $index >= [llength $flavour_order]} { return "" }
+  set name [regsub {_ASAP7_75t_(SL|L|R)$} $master_name "_ASAP7_75t_[lindex $flavour_order $index]"]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} { return "" }
+  return $name
+}
+
+# Names of the instances that drive the data part of a path. A path's points start at its
+# startpoint, so no clock-tree cell is among them.
+proc path_instances {path_end} {
+  set found {}
+  foreach point [lrange [get_property $path_end points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    lappend found [get_full_name [get_cells -of_objects $pin]]
+  }
+  return $found
+}
+
+proc worst_setup_of {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# One round: each failing path swaps at most one cell, the one nearest its endpoint that can
+# still move in the wanted direction. Paths are read in full before the first swap, since a
+# swap leaves the timer's path objects stale.
+proc swap_round {kind step limit} {
+  global swaps block
+  set path_delay [expr {$kind eq "setup" ? "max" : "min"}]
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count $limit \
+      -endpoint_path_count 1 -slack_max 0] {
+    lappend paths [lreverse [path_instances $path_end]]
+  }
+  set chosen [dict create]
+  foreach names $paths {
+    foreach name $names {
+      if {[dict exists $chosen $name]} break
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 34 "instance $name of a timing path is not in the database"
+      }
+      set master [[$inst getMaster] getName]
+      set target [swapped_master $master $step]
+      if {$target eq ""} continue
+      if {$kind eq "hold" && [worst_setup_of $name] < $::env(HOLD_SWAP_SETUP_PS)} continue
+      dict set chosen $name [list $master $target $kind]
+      break
+    }
+  }
+  dict for {name swap} $chosen {
+    replace_cell $name [lindex $swap 1]
+    if {[dict exists $swaps $name]} {
+      set swap [list [lindex [dict get $swaps $name] 0] [lindex $swap 1] $kind]
+    }
+    dict set swaps $name $swap
+  }
+  return [dict size $chosen]
+}
+
+proc worst {side} { return [sta::time_sta_ui [sta::worst_slack_cmd $side]] }
+
+set setup_before [worst max]
+set hold_before [worst min]
+utl::info FLW 30 [format "routed: worst setup %.1f ps, worst hold %.1f ps" $setup_before $hold_before]
+
+for {set round 1} {$round <= 20 && [worst max] < 0} {incr round} {
+  set count [swap_round setup 1 500]
+  utl::info FLW 31 [format "setup round %d: %d swaps, worst setup %.1f ps" $round $count [worst max]]
+  if {$count == 0} break
+}
+for {set round 1} {$round <= 20 && [worst min] < 0} {incr round} {
+  set count [swap_round hold -1 2000]
+  utl::info FLW 32 [format "hold round %d: %d swaps, worst hold %.1f ps, worst setup %.1f ps" \
+    $round $count [worst min] [worst max]]
+  if {$count == 0} break
+}
+
+set file [open $reports/5_eco_swaps.txt w]
+puts $file "# instance, flavour before, after, reason (generated by flow/eco.tcl)"
+dict for {name swap} $swaps {
+  puts $file "$name [join $swap { }]"
+}
+close $file
+utl::info FLW 33 "[dict size $swaps] cells changed flavour; list in reports/5_eco_swaps.txt"
+
+report_stage 5_eco
+write_db $out/5_eco.odb
