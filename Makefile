@@ -43,9 +43,12 @@ include flow/flow.mk
 
 # Whole sign-off: every flow stage from this checkout to GDS, the sign-off command in both
 # modes, then the project's own checks. It fails if either fails.
-signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
+# SIGNOFF_ARGS adds options such as --record; SIGNOFF_OUT is the command's folder.
+SIGNOFF_OUT ?= build/signoff/eja
+SIGNOFF_ARGS ?=
+signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) --out build/signoff/eja -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

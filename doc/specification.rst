@@ -828,3 +828,24 @@ Routing
 Signals use M2 to M7, with pin access on M1, and clocks M4 to M7. M8 and M9
 carry only the power meshes. After detailed routing every row is filled with
 plain filler cells and the taps are kept.
+
+ECO and hand-off views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``flow/eco.tcl``) times the routed database on extracted
+parasitics at the slow and fast corners and repairs what remains by flavour
+swaps alone: the driver of a net over its slew limit and the cells of a
+failing setup path take a faster flavour, and the cells of a failing hold
+path take a slower one where their own setup slack is at least
+``HOLD_SWAP_SETUP_PS``. The kit's flavours of a cell share their pins, so the
+wires stay as they are. Misses that need a buffer or a clock change go back
+to the stages before routing. The swaps are listed in
+``reports/5_eco_swaps.txt`` and applied to the routed database as the router
+wrote it (``flow/eco_apply.tcl``), since extraction drops the router's
+patches from the session's database.
+
+``make views`` gathers the hand-off views under ``FLOW_OUT/views``: GDS,
+abstract LEF, a timing model for the slow and for the fast corner (each
+written in a session with that corner alone, from the functional constraints
+without the input driving cell), the final netlist, its SPEF, and the SDC of
+each mode.

@@ -60,7 +60,7 @@ grt_files := $(FLOW_OUT)/3_cts.odb flow/route_global.tcl $(OPENROAD_COMMON)
 grt_settings := $(repair_settings) ROUTING_ADJUSTMENTS
 route_files := $(FLOW_OUT)/4_grt.odb flow/route_detail.tcl $(OPENROAD_COMMON)
 route_settings := ROUTE_THREADS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS VT_ORDER
-eco_files := $(FLOW_OUT)/5_route.odb flow/eco.tcl $(OPENROAD_COMMON)
+eco_files := $(FLOW_OUT)/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(OPENROAD_COMMON)
 eco_settings := VT_ORDER DONT_USE_CELLS HOLD_SWAP_SETUP_PS
 final_files := $(FLOW_OUT)/5_eco.odb flow/finish.tcl $(OPENROAD_COMMON)
 final_settings := VT_ORDER
@@ -145,6 +145,7 @@ $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.hash
 
 $(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.hash
 	$(OPENROAD) $(call stage_script,flow/eco.tcl) > $(LOGS)/5_eco.log 2>&1 || { tail -30 $(LOGS)/5_eco.log; exit 1; }
+	$(OPENROAD) $(call stage_script,flow/eco_apply.tcl) > $(LOGS)/5_eco_apply.log 2>&1 || { tail -30 $(LOGS)/5_eco_apply.log; exit 1; }
 
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/final.hash
 	$(OPENROAD) $(call stage_script,flow/finish.tcl) > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }

@@ -66,11 +66,38 @@ uncertainty in.
      - not routed
      - 23,557
    * - `freeze-1 <freeze-1.rst>`_
-     - RTL 213cd4d, flow c64eb21 to c8fc3bd
-     - global route with setup and hold repair; detailed route stopped unfinished
-     - -25.3
-     - -63.7
-     - -0.9
+     - RTL 213cd4d, flow c64eb21 to c8fc3bd; ECO, fill and GDS with the flow of this commit
+     - detailed route, ECO by Vt swaps, fill, GDS, whole sign-off
+     - -6.3 after the ECO (-26.9 routed)
+     - -6.3
+     - -5.6 after the ECO (-8.9 routed)
      - 0
-     - 21,725 after the first detailed-route iteration, 2,537 after the second
+     - 0 router violations after 5 iterations; sign-off drc and lvs pass
      - 23,788 (58%)
+   * - `grt-2 <grt-2.rst>`_
+     - RTL 213cd4d, flow e3fbfa2 (clock tree of 7a40306)
+     - global route with setup and hold repair, 3 threads
+     - +2.2
+     - 0
+     - -5.8
+     - 0
+     - not routed
+     - 23,652 (57%)
+   * - `signoff-0 <signoff-0.rst>`_
+     - freeze-1 routed, before the ECO
+     - whole sign-off, both modes, SS, TT and FF
+     - -26.9
+     - -81.6
+     - -6.7
+     - 
+     - drc and lvs pass
+     - 23,788 (57.8%)
+   * - `signoff-1 <signoff-1.rst>`_
+     - freeze-1 routed, after the ECO of this commit
+     - whole sign-off, both modes, SS, TT and FF, recorded in signoff.csv
+     - -6.3
+     - -6.3
+     - -3.5
+     - 
+     - drc and lvs pass
+     - 23,788 (57.8%)

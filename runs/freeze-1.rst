@@ -214,10 +214,64 @@ left 2,537 violations, still mostly on M2 and M3:
    Short                0     95      3     75      0     14      0      1
    eolKeepOut           0    906      0     84      0     88      0      4
 
-The run was stopped unfinished in its third iteration when the session
-ended, so no routed database exists yet.
+That run was stopped in its third iteration when the previous session ended.
+It was started again on the same global-route database and at the same thread
+count, gave the same violation counts, and finished in 2 h 05 min (peak
+31.9 GB) with no violation after five iterations:
 
-Not run
--------
+.. code-block:: text
 
-Fill, GDS and the sign-off run were not reached.
+   [INFO DRT-0199]   Number of violations = 21725.
+   [INFO DRT-0199]   Number of violations = 2537.
+   [INFO DRT-0199]   Number of violations = 1527.
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0020] 0 signal nets without wires
+
+The routed wire is 542 mm: M2 127 mm, M3 184 mm, M4 139 mm, M5 42 mm,
+M6 44 mm, M7 7 mm.
+
+Routed timing and ECO
+---------------------
+
+On parasitics extracted from the routed wires (flow's extraction, slow corner
+for setup and fast for hold), the worst setup slack was -26.9 ps (TNS
+-68.8 ps, 9 endpoints) on the APB read path from the averager's bank select
+through its 64-load buffer tree into ``sums_data[26]_reg``, where an AO21x1
+drove a 20 fF wire with a 322 ps slew. The worst hold slack was -8.9 ps, on
+``s_axis_tdata[9]`` into the window's beat register, which the tree clocks
+20 ps after the mean arrival that the port budget counts from.
+
+A first ECO inserted buffers with ``repair_timing`` and rerouted the changed
+nets incrementally. Buffering stopped with RSZ-0074 on a rebuffered net, and
+with sizing alone the detailed router started over on every net (a fifth of
+the block in nine minutes, 33 GB), so it was stopped. The ECO stage now swaps
+flavours only (``flow/eco.tcl``): the kit's flavours of a cell differ only in
+their implant layers, so no pin moves and no wire changes. On this database
+it swapped 28 cells (``reports/5_eco_swaps.txt``): 15 slew drivers and 7 setup
+cells to faster flavours, 6 input buffers of ``s_axis_tdata`` to RVT for hold.
+
+.. code-block:: text
+
+   [INFO FLW-0030] routed: worst setup -26.9 ps, worst hold -8.9 ps
+   [INFO FLW-0035] slew round 1: 15 swaps, 21 pins over their slew limit
+   [INFO FLW-0031] setup round 1: 7 swaps, worst setup -6.3 ps
+   [INFO FLW-0032] hold round 1: 6 swaps, worst hold -5.6 ps, worst setup -6.3 ps
+   [INFO FLW-0033] 28 cells changed flavour; list in reports/5_eco_swaps.txt
+
+After it the worst setup path is the loop carry into the window's ready
+register (-6.3 ps), whose cells are all SLVT already and whose capture clock
+is 93 ps earlier than the launch (237.6 against 330.3 ps). The worst hold
+paths are the ``s_axis_tdata`` inputs (-5.6 ps), whose buffers are RVT now.
+Both need buffers or a clock change, which need routing.
+
+The first ECO database was written from the session that had run extraction,
+which drops the router's patches: the sign-off's LVS then found 9 M2 patches of
+the database missing from the GDS. The swaps are now applied to a fresh copy
+of the routed database (``flow/eco_apply.tcl``).
+
+Sign-off
+--------
+
+See ``signoff-1.rst`` (after the ECO) and ``signoff-0.rst`` (the routed
+database before it).

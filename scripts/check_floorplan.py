@@ -67,7 +67,9 @@ def macros_of(block, settings):
 def check_utilization(block, settings):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
+    # Fill cells take the free area after routing and are not counted; taps and macros are.
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
     percent = 100.0 * used / (core.dx() * core.dy())
     low, high = float(settings["UTILIZATION_MIN"]), float(settings["UTILIZATION_MAX"])
     problems = [] if low <= percent <= high else [f"{percent:.1f}% is outside {low:g} to {high:g}%"]

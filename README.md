@@ -12,47 +12,62 @@ sums of timing error and equalized sample over a repeating pattern of up to
 The block is hardened flat on ASAP7 at 1.0 GHz and placed four times on the
 chip.
 
-![Placed design at the RTL freeze](runs/placement-freeze.png)
+![Routed design, run freeze-1](runs/routed-freeze-1.png)
 
-The placed design at the RTL freeze (run freeze-1): the four macros (dark
-grey) stand in a row on the north-east edge, with the averager's registers
-(dark red) in the two channels and under the row. Flip-flops are coloured by
-unit: window orange, resampler yellow, CTLE green, FFE light blue, DFE
-vermilion, LMS pink, timing loop blue, output purple, registers and APB black.
-Other cells are light grey.
+The routed design of run freeze-1 (cells only; fill and wires are not drawn):
+the four macros (dark grey) stand in a row on the north-east edge, with the
+averager's registers (dark red) in the two channels and under the row.
+Flip-flops are coloured by unit: window orange, resampler yellow, CTLE green,
+FFE light blue, DFE vermilion, LMS pink, timing loop blue, output purple,
+registers and APB black. Other cells are light grey.
 
 ## Status
 
-Not signed off. The RTL is frozen (commit 213cd4d) and the outline is fixed
-from 54% starting utilization. The flow runs every stage from synthesis to
-GDS under `make`, and `make signoff` runs the whole sign-off and the
-project's own checks, but no whole sign-off run has been made yet. The freeze
-run has reached global routing with no overflow; its detailed routing was
-stopped unfinished, and GDS and the sign-off run are the next work.
+Not signed off: the whole sign-off run ends SIGNOFF OPEN, with three checks
+open (slack, clocks, electrical) and every open item in `signoff/pending`.
+The RTL is frozen (commit 213cd4d) and the outline is fixed from 54% starting
+utilization.
 
-Figures below come from the commits and runs named in the last column. Run
+The routed design is run freeze-1: its synthesis, placement, clock tree and
+global route ran with the flow of c64eb21 to c8fc3bd (an older clock tree and
+scan stitching), and its detailed route, ECO, fill, GDS and hand-off views
+with the flow of this commit. The whole sign-off (`signoff run
+signoff/eja.toml`, both modes, SS, TT and FF) on it is run signoff-1
+(`runs/signoff-1.rst`); DRC, LVS, routing, IR drop, power, equivalence,
+crossings and the gate-level benches pass. The committed flow has been run
+from synthesis through global route (run grt-2), where it meets setup
+(+2.2 ps) with half the hold buffers; it has not been routed, so `make
+signoff` from a clean checkout has not yet been run end to end. Detailed
+routing takes about two hours at 12 threads.
+
+Figures below come from the runs and commits named in the last column. Run
 records are in `runs/`.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9702 | bench `test=workload`, 213cd4d |
-| CDR loop latency (workload, worst case at the ports) | at most 16 cycles | 14 | bench `test=workload`, 213cd4d |
-| Throughput at pattern lengths 33 and 127 | at least 7.8 | 7.9012 and 7.8992 | bench `test=short_pattern`, 213cd4d |
-| Bench runs against the model | all pass | 10 of 10 | `signoff --only lock,design,bench`, a602802 |
+| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9702 | signoff-1 bench, 213cd4d |
+| CDR loop latency (workload, worst case at the ports) | at most 16 cycles | 14 | signoff-1 bench, 213cd4d |
+| Throughput at pattern lengths 33 and 127 | at least 7.8 | 7.9012 and 7.8992 | signoff-1 bench, 213cd4d |
+| Bench runs against the model | all pass | 14 of 14 items | signoff-1 |
+| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-1 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `signoff --only coverage`, a602802 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, c64eb21 |
-| Bench on the synthesized netlist | all pass | 10 of 10 (the final netlist not yet run) | `signoff --only gatesim`, freeze-1 synthesis |
-| Four-state simulation after reset (RTL) | no unknown control output | pass | `make four-state-rtl`, c64eb21 |
-| Scan shift through all 16 chains | every chain passes | 16 of 16 on the placed netlist: 512 or 513 and 97 flops as stitched in freeze-1 (c64eb21), 505 to 522 and 97 as stitched by e3fbfa2 | freeze-1 placement, `scripts/scan_shift_sim.py` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff-1 |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff-1 |
+| Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | freeze-1 final, `make own-checks` |
+| Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (512 or 513 flops, and 97) | freeze-1 final, `make own-checks` |
 | Outline | 1.6:1, 54% starting utilization | 256.554 x 160.38 um core (1.600:1, 54.0%), die 42,966 um2 | synthesis at 213cd4d |
-| Utilization | 54% at the start | 56% after placement, 57.8% after global route | freeze-1 |
-| Setup at 1.0 GHz, SS, after global route and repair | no negative slack | -25.3 ps, TNS -63.7 ps (global-route parasitics) | freeze-1 |
-| Hold, FF, after global route and repair | no negative slack | -0.9 ps, 3,376 hold buffers (2,420 on scan inputs) | freeze-1 |
-| SLVT share | at most 35% of cells | 19.0% of 88,588 cells after global route | freeze-1, `scripts/check_floorplan.py` |
+| Utilization | 54% at the start | 57.8% routed (cells, taps and macros, fill not counted) | signoff-1 |
+| SLVT share | at most 35% of cells | 19.0% of 88,588 cells | freeze-1 final, `scripts/check_floorplan.py` |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | -6.3 ps at 1 endpoint (-26.9 ps before the ECO) | signoff-1 (signoff-0) |
+| Hold, FF, extracted, both modes | no negative slack | -3.5 ps at 7 endpoints (-6.7 ps before the ECO) | signoff-1 (signoff-0) |
+| Slew | Liberty's 320 ps | 20 pins over at SS (worst 369.5 ps), 2 at TT and FF | signoff-1 |
+| Clock slew at the registers (TT) | at most 60 ps | 125.2 ps at one port register (m_axis_tvalid_reg), 2 of 7,782 clock pins over; clock skew 72.5 ps, port-register skew 44.9 ps | signoff-1 |
 | Global-route overflow | none | 0 | freeze-1 |
-| Detailed route | no violation | stopped unfinished: 21,725 violations after its first iteration, 2,537 after the second | freeze-1 |
-| Port budgets, clock skew at ports, IR drop, DRC, LVS, power | as in the specification | not measured | not run |
-| Sign-off | SIGNOFF PASS | not run | |
+| Detailed route | no violation | 0 after 5 iterations; sign-off routing check passes | freeze-1, signoff-1 |
+| DRC and LVS | no class of error beyond a stock block's | pass | signoff-1 |
+| Static IR drop | at most 2% per rail | 1.10% (7.7 mV), fed over the M9 supply pins | signoff-1 |
+| Power (workload, 1.0 GHz) | reported | 49.6 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.3 mW clock, 0.86 mW leakage (TT) | signoff-1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | signoff-1 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 requirements' estimate of 50,000. Six lanes would be nearer that estimate but
@@ -61,26 +76,31 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 ## Open items
 
-- Detailed routing, fill, GDS and the whole sign-off run (`make signoff`) in
-  both modes, then `signoff/pending` with every failing item and its cause.
-- The macros are not yet clocked 50 ps ahead of their channel registers: the
-  freeze run's tap search left them 3.6 ps behind to 25 ps ahead
-  (`runs/clock-tree-1.rst`, `runs/freeze-1.rst`). The tap buffer is now sized
-  for the macro's clock pin, which has not been run yet.
-- The clock tree balances gated and ungated branches coarsely. The window's
-  ready register is clocked about 90 ps before the loop registers that feed
-  it, and the loop-carry path into it is the worst setup path.
-- Hold repair put 2,420 buffers on scan inputs, because the chains were
-  stitched by location alone and neighbours often belonged to different
-  clock-gate groups. The stitcher now keeps each gate's flops together (94%
-  of chain neighbours share a gate, against 66%), which has not yet been run
-  through the clock tree and hold repair.
+- Setup, -6.3 ps at SS (signoff-1): the loop carry into the window's ready
+  register, which the freeze-1 tree clocks 93 ps before its source. All its
+  cells are SLVT after the ECO. The committed flow (run grt-2) meets setup
+  at global route and should be routed next.
+- Hold, -3.5 ps at FF in both modes (signoff-1): `s_axis_tdata` into the
+  window's beat registers, clocked about 20 ps after the mean arrival.
+  Needs delay buffers, that is routing.
+- Slew: 20 pins over 320 ps at SS, on nets driven by the averager's slot
+  flip-flops and repair buffers beside the macro channels, and two clock-gate
+  test enables at the end of the scan enable tree at TT and FF. The ECO
+  swaps no flip-flop flavour yet.
+- Clock slew: `m_axis_tvalid_reg` hangs on a trunk net of the freeze-1 tree
+  (12 leaf buffers and this one flip-flop), 125.2 ps at TT against 60 ps.
+- The ECO is by flavour swaps only. Buffering with an incremental detailed
+  route started the router over on every net, so misses that need a buffer
+  go back to the stages before routing.
+- `make signoff` from a clean checkout (every stage from synthesis) has not
+  been run end to end; the routed database comes from the freeze-1 stages.
+- Macro clock leads: 36 to 55 ps in the committed flow's tree (grt-2,
+  estimated before routing), against about 50 ps in the plan; freeze-1's
+  routed tree has -3.6 to 25 ps.
 - `s_axis_tvalid` reaches the window's ready, record and valid registers
-  through about four gates (interface, Ports), and met its 650 ps budget with
-  0.2 ps to spare at placement. It has to be watched on the routed design.
-- The gate-level four-state run needs the power-up reset rule of the
-  specification; with a four-cycle core reset at power-up it shows
-  `apb_pready` unknown (review row I3).
+  through about four gates (interface, Ports).
+- The stage reports count fill cells among the cells once fill is placed
+  (`reports/6_final.txt`); the floorplan check and sign-off leave them out.
 - Three mutants survive: two in the window's `s_axis_tready` logic (a room
   check and the drain-end branch) and one in the averager queue's head load
   of bank 3. The window's two were shown unreachable by a SymbiYosys proof
@@ -102,9 +122,9 @@ cannot meet the throughput target, so the design stays at 8 lanes
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists the files |
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stages under make, Python on OpenDB for scan |
-| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, layout picture |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps, hand-off views), Python on OpenDB for scan |
+| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, layout picture, sign-off run summary |
+| `signoff/` | sign-off configuration, the specification's limits, and `pending` (open sign-off items) |
 | `runs/` | table of runs and their records |
 
 ## Test command
@@ -121,10 +141,12 @@ check (and the same check on a floorplan built to fail), and the sign-off
 command's early check of constraints and taps on the placed database.
 `.ci/run` installs what it needs and calls it.
 
-`make signoff` builds every stage to GDS and runs the whole sign-off and the
-project's own checks (scan shift and four-state simulation of the final
-netlist, floorplan, scan, routing-layer and Vt check of the routed design).
-It takes hours and is not part of CI.
+`make signoff` builds every stage to GDS and the hand-off views (`make
+views`: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the
+SDC of each mode), and runs the whole sign-off and the project's own checks
+(scan shift and four-state simulation of the final netlist, floorplan, scan,
+routing-layer and Vt check of the routed design). It takes hours and is not
+part of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 ## Tools
 
