@@ -23,8 +23,11 @@ registers and APB black. Other cells are light grey.
 
 ## Status
 
-Not signed off: the whole sign-off run ends SIGNOFF OPEN, with three checks
-open (slack, clocks, electrical) and every open item in `signoff/pending`.
+Not signed off. The whole sign-off run signoff-1 fails three checks (slack,
+clocks, electrical) and passes the other 25 that apply. It ran before
+`signoff/pending` was written, so its last line reads SIGNOFF FAIL; a run of
+those three checks with the list (`--only slack,clocks,electrical`) shows each
+of them OPEN, with every failing item on the list.
 The RTL is frozen (commit 213cd4d) and the outline is fixed from 54% starting
 utilization.
 
@@ -67,7 +70,7 @@ records are in `runs/`.
 | DRC and LVS | no class of error beyond a stock block's | pass | signoff-1 |
 | Static IR drop | at most 2% per rail | 1.10% (7.7 mV), fed over the M9 supply pins | signoff-1 |
 | Power (workload, 1.0 GHz) | reported | 49.6 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.3 mW clock, 0.86 mW leakage (TT) | signoff-1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN | signoff-1 |
+| Sign-off | SIGNOFF PASS | 25 checks pass, 3 open (slack, clocks, electrical), 6 not applicable (record: figures written to `runs/signoff.csv`, not compared) | signoff-1 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 requirements' estimate of 50,000. Six lanes would be nearer that estimate but
