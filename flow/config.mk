@@ -54,7 +54,13 @@ MACRO_TAP_DIRECT = 20
 MACRO_TAP_TRIALS = 4
 MACRO_CLOCK_TOLERANCE_PS = 12
 SETUP_MARGIN_PS = 10
-HOLD_MARGIN_PS = 8
+# Hold is repaired on placement parasitics. With 8 ps the freeze run missed hold by 3.5 ps after
+# routing (s_axis inputs), and a block placed in a top loses a few more ps of hold to flat
+# timing, so the margin is 14.
+HOLD_MARGIN_PS = 14
+# Slew is repaired on global-route parasitics, which read lower than the extracted wires: at
+# no margin the freeze run had 63 pins over the 320 ps limit after routing.
+SLEW_MARGIN_PCT = 20
 HOLD_BUFFER_PCT = 20
 # ECO: a cell may take a slower flavour for hold only with this much setup slack of its own
 HOLD_SWAP_SETUP_PS = 40

@@ -105,6 +105,59 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers e
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# registers on trunk nets
+# The tree builder can hang a lone register straight on a net that drives the next level's
+# buffers (its load-balancing cells, clkload*, are not counted), at the far end of a long
+# trunk, where the clock's slew is the trunk's (125 ps at the typical corner against a limit
+# of 60 on the freeze run). Each such register gets a
+# buffer of its own, midway between the trunk's driver and the register, so that the
+# register sits one buffer deeper, as its neighbours do, and no wire to it is longer than half
+# the old branch.
+set trunk_report {}
+set trunk_master [[ord::get_db] findMaster BUFx[lindex $::env(CTS_BUFFER_SIZES) end]_ASAP7_75t_$first_vt]
+foreach driver [$block getInsts] {
+  if {![string match clkbuf_* [$driver getName]]} continue
+  set output [$driver findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      incr buffers
+    } elseif {[regexp {^(DFF|SDF)} $master_name]} {
+      lappend registers $iterm
+    }
+  }
+  if {!$buffers} continue
+  foreach iterm $registers {
+    set name [[$iterm getInst] getName]
+    set tap_net [odb::dbNet_create $block clock_trunk_tap_$name]
+    $tap_net setSigType CLOCK
+    set tap [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$name]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    $iterm disconnect
+    $iterm connect $tap_net
+    lassign [$output getAvgXY] found x y
+    lassign [$iterm getAvgXY] found register_x register_y
+    $tap setLocation [expr {($x + $register_x) / 2}] [expr {($y + $register_y) / 2}]
+    $tap setPlacementStatus PLACED
+    lappend trunk_report [format "%s: on %s, %.1f um from its driver" $name [$net getName] \
+      [expr {double(abs($register_x - $x) + abs($register_y - $y)) / $dbu}]]
+  }
+}
+utl::info FLW 24 "[llength $trunk_report] registers on trunk nets given a buffer of their own"
+if {[llength $trunk_report]} {
+  detailed_placement
+}
+set file [open $reports/3_trunk_registers.txt w]
+puts $file [join $trunk_report \n]
+close $file
+estimate_parasitics -placement
+
 # macro taps
 # Each macro is hung on an ungated clock net that passes near its clock pin, directly or
 # through a buffer of its own, whichever puts it closest to the target lead on its channel

@@ -24,7 +24,8 @@ estimate_parasitics -global_routing
 report_stage 4_grt_routed
 
 # repair on routed parasitics
-repair_design
+# Slew is repaired with a margin, since the extracted wires come out slower than these.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repair_design.rpt
