@@ -817,10 +817,16 @@ The tree is built from LVT buffers (BUFx4 to BUFx16f) with clock wires from
 M4 up and estimated on M5. The macros leave the tree while it is built. Each
 is then hung on the ungated clock net near its clock pin, directly or through
 a buffer of its own, that puts it about 50 ps ahead of the registers that
-drive its inputs. The port delays are set again on the built tree, so that
+drive its inputs. The tree builder can leave a lone register on a trunk net,
+beside the next level's buffers and far from the net's driver, where the
+clock's slew is the trunk's; each such register gets a buffer of its own
+midway between the driver and the register (``reports/3_trunk_registers.txt``).
+The port delays are set again on the built tree, so that
 every budget counts from the registers' mean clock arrival, and setup is
-repaired at the slow corner. Hold is repaired at the fast corner after global
-routing, with 8 ps of margin.
+repaired at the slow corner. After global routing, slew is repaired with a
+margin of 20% (``SLEW_MARGIN_PCT``), since the extracted wires come out
+slower than the global-route estimate, and hold at the fast corner with a
+margin of 14 ps (``HOLD_MARGIN_PS``).
 
 Routing
 ~~~~~~~
@@ -837,9 +843,15 @@ parasitics at the slow and fast corners and repairs what remains by flavour
 swaps alone: the driver of a net over its slew limit and the cells of a
 failing setup path take a faster flavour, and the cells of a failing hold
 path take a slower one where their own setup slack is at least
-``HOLD_SWAP_SETUP_PS``. The kit's flavours of a cell share their pins, so the
+``HOLD_SWAP_SETUP_PS``. A flip-flop changes flavour only as the driver of a
+net over its slew limit, and only where the paths that it launches keep
+``FLOP_SWAP_HOLD_PS`` of hold slack; clock gates and clock-tree cells keep
+theirs. The kit's flavours of a cell share their pins, so the
 wires stay as they are. Misses that need a buffer or a clock change go back
-to the stages before routing. The swaps are listed in
+to the stages before routing: an ECO with buffers and an incremental detailed
+route was tried on the freeze run's database, and the router laid every net
+again (iteration 0 ran slower than in the first detailed route), so it was
+stopped. The swaps are listed in
 ``reports/5_eco_swaps.txt`` and applied to the routed database as the router
 wrote it (``flow/eco_apply.tcl``), since extraction drops the router's
 patches from the session's database.

@@ -64,6 +64,9 @@ SLEW_MARGIN_PCT = 20
 HOLD_BUFFER_PCT = 20
 # ECO: a cell may take a slower flavour for hold only with this much setup slack of its own
 HOLD_SWAP_SETUP_PS = 40
+# ECO: a flip-flop that drives a net over its slew limit may take a faster flavour only with
+# this much hold slack on the paths that it launches
+FLOP_SWAP_HOLD_PS = 15
 
 # routing
 # Signals on M2 to M7, clocks from M4 up. The share of tracks that global routing leaves free

@@ -8,7 +8,10 @@
 # Setup: cells on failing paths move to a faster flavour (RVT to LVT to SLVT).
 # Slew: the driver of each net over its slew limit moves to a faster flavour.
 # Hold: cells on failing paths whose own setup slack allows it move to a slower flavour
-# (SLVT to LVT to RVT). Flip-flops, clock gates and clock-tree cells keep their flavour.
+# (SLVT to LVT to RVT). Clock gates and clock-tree cells keep their flavour; a flip-flop
+# changes flavour only as the driver of a net over its slew limit, and only where the paths
+# that it launches keep FLOP_SWAP_HOLD_PS of hold slack, since a faster flavour launches
+# earlier.
 
 source flow/common.tcl
 
@@ -30,20 +33,29 @@ set flavour_order {R L SL}
 set swaps [dict create]
 
 # The flavour of a master name, or "" for cells that keep theirs.
-proc flavour {master_name} {
-  if {[regexp {^(DFF|SDF|ICG|TAPCELL|FILLER|DECAP|TIE)} $master_name]} { return "" }
+proc flavour {master_name {flops 0}} {
+  if {[regexp {^(ICG|TAPCELL|FILLER|DECAP|TIE)} $master_name]} { return "" }
+  if {!$flops && [regexp {^(DFF|SDF)} $master_name]} { return "" }
   if {[regexp {_ASAP7_75t_(SL|L|R)$} $master_name -> tag]} { return $tag }
   return ""
 }
 
-proc swapped_master {master_name step} {
+proc swapped_master {master_name step {flops 0}} {
   global flavour_order
-  set tag [flavour $master_name]
+  set tag [flavour $master_name $flops]
   set index [expr {[lsearch $flavour_order $tag] + $step}]
   if {$tag eq "" || $index < 0 || $index >= [llength $flavour_order]} { return "" }
   set name [regsub {_ASAP7_75t_(SL|L|R)$} $master_name "_ASAP7_75t_[lindex $flavour_order $index]"]
   if {[[ord::get_db] findMaster $name] eq "NULL"} { return "" }
   return $name
+}
+
+# The database instance of a timer's instance name. The database keeps bus indices escaped
+# (slot_data_q\[149\]_reg), so a plain findInst misses every register of a bus.
+proc db_inst {name} {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} { return "NULL" }
+  return [sta::sta_to_db_inst $cell]
 }
 
 # Applies the chosen swaps, keeping each cell's first flavour in the record
@@ -70,10 +82,11 @@ proc path_instances {path_end} {
   return $found
 }
 
-proc worst_setup_of {name} {
+# The worst setup (slack_max) or hold (slack_min) slack of the paths through a cell's outputs
+proc worst_slack_of {name property} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {$slack ne "INF" && $slack < $worst} { set worst $slack }
   }
   return $worst
@@ -94,14 +107,14 @@ proc swap_round {kind step limit} {
   foreach names $paths {
     foreach name $names {
       if {[dict exists $chosen $name]} break
-      set inst [$block findInst $name]
+      set inst [db_inst $name]
       if {$inst eq "NULL"} {
         utl::error FLW 34 "instance $name of a timing path is not in the database"
       }
       set master [[$inst getMaster] getName]
       set target [swapped_master $master $step]
       if {$target eq ""} continue
-      if {$kind eq "hold" && [worst_setup_of $name] < $::env(HOLD_SWAP_SETUP_PS)} continue
+      if {$kind eq "hold" && [worst_slack_of $name slack_max] < $::env(HOLD_SWAP_SETUP_PS)} continue
       dict set chosen $name [list $master $target $kind]
       break
     }
@@ -137,10 +150,14 @@ proc slew_round {} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set name [get_full_name [get_cells -of_objects $driver]]
       if {[dict exists $chosen $name]} continue
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} continue
+      set inst [db_inst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 45 "driver $name of a net over its slew limit is not in the database"
+      }
       set master [[$inst getMaster] getName]
-      set target [swapped_master $master 1]
+      set flop [regexp {^(DFF|SDF)} $master]
+      if {$flop && [worst_slack_of $name slack_min] < $::env(FLOP_SWAP_HOLD_PS)} continue
+      set target [swapped_master $master 1 $flop]
       if {$target ne ""} {
         dict set chosen $name [list $master $target slew]
       }
@@ -159,6 +176,11 @@ for {set round 1} {$round <= 5} {incr round} {
   utl::info FLW 35 [format "slew round %d: %d swaps, %d pins over their slew limit" $round $count [llength [slew_violators]]]
   if {$count == 0} break
 }
+# A flip-flop's swap can leave the timer's levels stale (the first setup round after it read
+# -818 ps on the freeze run's database, where a full update gives -6.3), so timing is found
+# again in full.
+sta::find_timing_cmd 1
+utl::info FLW 44 [format "after the slew rounds: worst setup %.1f ps, worst hold %.1f ps" [worst max] [worst min]]
 for {set round 1} {$round <= 20 && [worst max] < 0} {incr round} {
   set count [swap_round setup 1 500]
   utl::info FLW 31 [format "setup round %d: %d swaps, worst setup %.1f ps" $round $count [worst max]]
@@ -174,7 +196,7 @@ for {set round 1} {$round <= 20 && [worst min] < 0} {incr round} {
 set file [open $reports/5_eco_swaps.txt w]
 puts $file "# instance, master before, master after, reason (generated by flow/eco.tcl)"
 dict for {name swap} $swaps {
-  puts $file "$name [join $swap { }]"
+  puts $file "[[db_inst $name] getName] [join $swap { }]"
 }
 close $file
 utl::info FLW 33 "[dict size $swaps] cells changed flavour; list in reports/5_eco_swaps.txt"

@@ -10,7 +10,8 @@ set source [open $reports/5_eco_swaps.txt]
 set applied 0
 foreach line [split [read $source] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign $line name before after
+  # split, not list parsing, keeps the escaped bus indices of database names
+  lassign [split $line] name before after
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 36 "ECO swap names $name, which is not in the routed database"
