@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/eja.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all test test-function test-flow model-test cases bench mutants coverage early-ci
-.PHONY: signoff own-checks scan-shift four-state-rtl four-state-netlist floorplan-final
+.PHONY: signoff own-checks scan-shift four-state-rtl four-state-netlist floorplan-final mutant-proof
 
 all: test
 
@@ -14,7 +14,7 @@ all: test
 test: model-test
 	$(MAKE) -j2 test-function test-flow
 
-test-function: bench mutants coverage four-state-rtl
+test-function: bench mutants coverage four-state-rtl mutant-proof
 
 test-flow: ci-flow early-ci
 
@@ -34,6 +34,13 @@ mutants: bench
 
 coverage: mutants
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_CORES)
+
+# Proof that the window's two surviving mutants change no reachable state, after the two runs
+# that must fail: without the top's advance rule, and the reachability of the mutants' states
+mutant-proof:
+	$(PYTHON) scripts/window_mutant_proof.py --expect-fail rtl build/formal/window
+	$(PYTHON) scripts/window_mutant_proof.py --reach rtl build/formal/window
+	$(PYTHON) scripts/window_mutant_proof.py rtl build/formal/window
 
 # Constraints and taps of the CI placement, judged by the sign-off command
 early-ci: ci-flow

@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Proof that two mutants of the window (rtl/eja_window.sv) that the bench leaves alive change
+no state that the design can reach.
+
+The sign-off's mutant draw keeps two survivors in the window:
+  - bit 5 of the step-0 candidate pointer inverted in its compare with NEWEST_FROM
+    (below_newest[1]);
+  - 'new_valid_q & last_mid_q' stuck at 1 in new_valid_next, the drain-end branch.
+Each assertion below states that the mutated expression never differs from the original where
+it decides a register's next value. The proof is unbounded (abc pdr in SymbiYosys) on a copy of
+the window in which each clock gate becomes the enable of its registers, test enable included,
+as the ICG passes a clock edge when either is high. The top ties advance to window_ready &
+out_room, so the copy assumes advance only with window_ready_q. Without that assumption the
+assertions fail (--expect-fail), which shows that they can fail; and with it, the states in
+which each mutant could act are reachable (--reach fails), so the proof does not hold for want
+of a reachable state.
+
+Usage: window_mutant_proof.py [--expect-fail | --reach] RTL_DIR OUT_DIR
+The exit status is 0 only when the proof ends as expected (PASS, or FAIL with --expect-fail or
+--reach); an error, a time-out or an unparsed result fails.
+"""
+import pathlib
+import re
+import subprocess
+import sys
+
+TIMEOUT_S = 600
+
+ASSUMPTIONS = """\
+  logic started = 1'b0;
+  always_ff @(posedge clk) started <= 1'b1;
+  always_comb if (!started) assume (reset);
+"""
+
+# The top (rtl/eja.sv) drives advance as window_ready & out_room.
+ADVANCE_ASSUMPTION = """\
+  always_comb assume (!advance || window_ready_q);
+"""
+
+ASSERTIONS = """\
+  always_comb if (started && !reset) begin
+    // below_newest[1] with bit 5 of candidate[1] inverted decides window_ready_q only when a
+    // group steps with carry 0 (step_index 1) and no other term of window_ready_next is set.
+    below_newest_bit5: assert (!(step_index == 2'd1 && !draining_next && !last_mid_next && fits_next
+                                 && !new_valid_next
+                                 && ((candidate[1] < 6'd16) != ((candidate[1] ^ 6'd32) < 6'd16))));
+    // 'new_valid_q & last_mid_q' is read only when ready_q is low and the drain ends.
+    drain_end_keeps_newest: assert (!(!ready_q && drain_end && !(new_valid_q && last_mid_q)));
+  end
+"""
+
+
+# The conditions under which each mutant could act, without the mutated difference. Both must
+# be reachable under the same assumptions (the proof of these fails), or the proof above would
+# hold for want of a reachable state.
+REACH = """\
+  always_comb if (started && !reset) begin
+    below_newest_reached: assert (!(step_index == 2'd1 && !draining_next && !last_mid_next
+                                    && fits_next && !new_valid_next));
+    drain_end_reached: assert (!(!ready_q && drain_end));
+  end
+"""
+
+
+def formal_copy(source: str, assume_advance: bool, assertions: str) -> str:
+    """The window with each gated clock turned into its registers' enable, and the properties."""
+    gates = {}
+    for match in re.finditer(r"eja_clock_gate\s+(\w+)\s*\((.*?)\);", source, re.S):
+        body = match.group(2)
+        enable = re.search(r"\.enable\s*\(([^()]*)\)", body)
+        gated = re.search(r"\.gated_clk\s*\(\s*(\w+)\s*\)", body)
+        if not enable or not gated:
+            sys.exit(f"clock gate {match.group(1)}: enable or gated clock not found")
+        gates[gated.group(1)] = enable.group(1).strip()
+    if not gates:
+        sys.exit("no clock gate found in the window")
+    for gated_clk, enable in gates.items():
+        pattern = rf"always_ff\s*@\(\s*posedge\s+{gated_clk}\s*\)\s*begin"
+        source, count = re.subn(pattern, f"always_ff @(posedge clk) if (({enable}) | test_enable) begin",
+                                source)
+        if count == 0:
+            sys.exit(f"no register block on {gated_clk}")
+    block = ASSUMPTIONS + (ADVANCE_ASSUMPTION if assume_advance else "") + assertions
+    end = source.rfind("endmodule")
+    if end < 0:
+        sys.exit("window: endmodule not found")
+    return source[:end] + block + "\n" + source[end:]
+
+
+def main() -> int:
+    args = sys.argv[1:]
+    modes = {"--expect-fail": ("window_free", False, ASSERTIONS),
+             "--reach": ("window_reach", True, REACH)}
+    chosen = [a for a in args if a in modes]
+    args = [a for a in args if a not in modes]
+    if len(args) != 2 or len(chosen) > 1:
+        sys.exit(__doc__)
+    expect_fail = bool(chosen)
+    name, assume_advance, assertions = modes[chosen[0]] if chosen else ("window", True, ASSERTIONS)
+    rtl, out = pathlib.Path(args[0]).resolve(), pathlib.Path(args[1]).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+
+    (out / f"{name}.sv").write_text(formal_copy((rtl / "eja_window.sv").read_text(),
+                                                assume_advance, assertions))
+    (out / "clock_gate_stub.sv").write_text(
+        "// The clock gate's output is unused in the formal copy of the window\n"
+        "module eja_clock_gate (input logic clk, input logic enable, input logic test_enable,\n"
+        "                       output logic gated_clk);\n"
+        "  assign gated_clk = clk;\n"
+        "endmodule\n")
+    (out / f"{name}.sby").write_text(f"""\
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang --top eja_window --single-unit eja_pkg.sv clock_gate_stub.sv {name}.sv -D FORMAL
+prep -top eja_window
+async2sync
+dffunmap
+
+[files]
+{rtl / 'eja_pkg.sv'}
+{out / 'clock_gate_stub.sv'}
+{out / f'{name}.sv'}
+""")
+    try:
+        run = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=out, capture_output=True, text=True,
+                             timeout=TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        print(f"{name}: time-out after {TIMEOUT_S} s")
+        return 1
+    (out / f"{name}.log").write_text(run.stdout + run.stderr)
+    done = re.findall(r"DONE \((\w+), rc=\d+\)", run.stdout)
+    if not done:
+        print(f"{name}: no result in the SymbiYosys output (see {out / (name + '.log')})")
+        return 1
+    result = done[-1]
+    expected = "FAIL" if expect_fail else "PASS"
+    print(f"{name}: {result} (expected {expected})")
+    return 0 if result == expected else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -106,10 +106,14 @@ cannot meet the throughput target, so the design stays at 8 lanes
   (`reports/6_final.txt`); the floorplan check and sign-off leave them out.
 - Three mutants survive: two in the window's `s_axis_tready` logic (a room
   check and the drain-end branch) and one in the averager queue's head load
-  of bank 3. The window's two were shown unreachable by a SymbiYosys proof
-  kept outside the repository. The bank 3 one needs a second word for one
-  macro during its read cycle, which only bank 0 sees at the pattern wrap,
-  and no proof was run. The mutant bars are met (29 of 30, 18 of 20).
+  of bank 3. The window's two change no reachable state: `make
+  mutant-proof` proves it (SymbiYosys, abc pdr, unbounded) on a copy of the
+  window whose clock gates become enables, after two runs that must fail
+  (without the top's rule that `advance` needs `window_ready`, and the
+  reachability of the states where the mutants could act); it is part of
+  `make test`. The bank 3 one needs a second word for one macro during its
+  read cycle, which only bank 0 sees at the pattern wrap; no proof was run
+  for it. The mutant bars are met (29 of 30, 18 of 20).
 - One branch is not covered: the final `else` of the averager's aligner,
   which runs only when scan opens its clock gate in mode `shift`.
 - The detector sees the CTLE's residual ISI, so on the workload's channel
