@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Table of a flow run's stage reports (FLOW_OUT/reports/<stage>.txt, written by report_stage in
-flow/common.tcl) as reStructuredText, for the run records under runs/.
+"""Stage reports of a flow run as a reStructuredText table for the run records.
 
 Usage: stage_table.py FLOW_OUT
-Every stage in STAGES must have its report, and every figure its line: a missing report or an
-unparsed figure stops the script with an error.
 """
 import pathlib
 import re

@@ -1,23 +1,7 @@
 #!/usr/bin/env python3
-"""Proof that two mutants of the window (rtl/eja_window.sv) that the bench leaves alive change
-no state that the design can reach.
-
-The sign-off's mutant draw keeps two survivors in the window:
-  - bit 5 of the step-0 candidate pointer inverted in its compare with NEWEST_FROM
-    (below_newest[1]);
-  - 'new_valid_q & last_mid_q' stuck at 1 in new_valid_next, the drain-end branch.
-Each assertion below states that the mutated expression never differs from the original where
-it decides a register's next value. The proof is unbounded (abc pdr in SymbiYosys) on a copy of
-the window in which each clock gate becomes the enable of its registers, test enable included,
-as the ICG passes a clock edge when either is high. The top ties advance to window_ready &
-out_room, so the copy assumes advance only with window_ready_q. Without that assumption the
-assertions fail (--expect-fail), which shows that they can fail; and with it, the states in
-which each mutant could act are reachable (--reach fails), so the proof does not hold for want
-of a reachable state.
+"""Proof that the window's two surviving mutants change no reachable state.
 
 Usage: window_mutant_proof.py [--expect-fail | --reach] RTL_DIR OUT_DIR
-The exit status is 0 only when the proof ends as expected (PASS, or FAIL with --expect-fail or
---reach); an error, a time-out or an unparsed result fails.
 """
 import pathlib
 import re
@@ -25,6 +9,12 @@ import subprocess
 import sys
 
 TIMEOUT_S = 600
+
+# Each clock gate of the window becomes the enable of its registers, test enable included, and
+# abc pdr proves that neither mutated expression ever decides a register. The top drives
+# advance as window_ready & out_room, which the copy assumes. Two runs must fail first: one
+# without that assumption (--expect-fail), and one that asserts the mutants' states unreachable
+# (--reach), so that the proof cannot hold for want of a reachable state.
 
 ASSUMPTIONS = """\
   logic started = 1'b0;
