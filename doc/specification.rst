@@ -826,7 +826,12 @@ every budget counts from the registers' mean clock arrival, and setup is
 repaired at the slow corner. After global routing, slew is repaired with a
 margin of 20% (``SLEW_MARGIN_PCT``), since the extracted wires come out
 slower than the global-route estimate, and hold at the fast corner with a
-margin of 14 ps (``HOLD_MARGIN_PS``).
+margin of 14 ps (``HOLD_MARGIN_PS``). Electrical repair at placement and
+after global routing also splits every data net of more than 24 loads
+(``MAX_FANOUT``). Without that cap, a bank's write-phase mask over its 256
+read-data bits was served by buffers of about 70 loads strung along the
+macro's pin edge, and after routing their far loads were 20 ps over the slew
+limit at the fast corner.
 
 Routing
 ~~~~~~~

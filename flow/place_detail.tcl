@@ -11,6 +11,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
 buffer_ports
+# A wide select (such as a bank's write-phase mask over its 256 read-data bits) otherwise gets
+# buffers of 70 or more loads strung along a macro edge, whose far loads saw 343 ps of slew
+# after routing against 58 ps at the buffer.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 detailed_placement
 estimate_parasitics -placement

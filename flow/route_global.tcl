@@ -25,6 +25,7 @@ report_stage 4_grt_routed
 
 # repair on routed parasitics
 # Slew is repaired with a margin, since the extracted wires come out slower than these.
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement

@@ -101,3 +101,30 @@ uncertainty in.
      - 
      - drc and lvs pass
      - 23,788 (57.8%)
+   * - `clean-1 <clean-1.rst>`_
+     - RTL 213cd4d, flow of 17d882f (started at cfe0b25, restarted at fa3cb1d and 17d882f)
+     - ``make signoff`` from an empty build folder: every stage to GDS and views, whole sign-off, own checks
+     - +1.6 after the ECO (-57.6 routed, +3.2 at global route)
+     - 0
+     - -1.9 after the ECO (-5.2 routed)
+     - 0
+     - 0 router violations after 5 iterations; sign-off drc and lvs pass
+     - 23,763 (57.8%)
+   * - `signoff-2 <signoff-2.rst>`_
+     - clean-1 routed, after the ECO
+     - whole sign-off, both modes, SS, TT and FF, recorded in signoff.csv
+     - +1.6
+     - 0
+     - -1.9
+     - 
+     - drc and lvs pass
+     - 23,763 (57.8%)
+   * - fanout-1 (no record)
+     - clean-1's scan database, flow with MAX_FANOUT 24
+     - detailed placement, clock tree, global route (running when recorded)
+     - -2.4 at placement, +2.1 after the tree
+     - -3.3, 0
+     - 
+     - 
+     - not routed
+     - 23,593 after the tree (57%)

@@ -12,10 +12,10 @@ sums of timing error and equalized sample over a repeating pattern of up to
 The block is hardened flat on ASAP7 at 1.0 GHz and placed four times on the
 chip.
 
-![Routed design, run freeze-1](runs/routed-freeze-1.png)
+![Routed design, run clean-1](runs/routed-clean-1.png)
 
-The routed design of run freeze-1 (cells only; fill and wires are not drawn):
-the four macros (dark grey) stand in a row on the north-east edge, with the
+The routed design of run clean-1 (cells only; fill and wires are not drawn):
+the four macros (dark grey) stand in a row on the north edge, with the
 averager's registers (dark red) in the two channels and under the row.
 Flip-flops are coloured by unit: window orange, resampler yellow, CTLE green,
 FFE light blue, DFE vermilion, LMS pink, timing loop blue, output purple,
@@ -23,54 +23,59 @@ registers and APB black. Other cells are light grey.
 
 ## Status
 
-Not signed off. The whole sign-off run signoff-1 fails three checks (slack,
-clocks, electrical) and passes the other 25 that apply. It ran before
-`signoff/pending` was written, so its last line reads SIGNOFF FAIL; a run of
-those three checks with the list (`--only slack,clocks,electrical`) shows each
-of them OPEN, with every failing item on the list.
+Not signed off. `make signoff` has been run from an empty build folder
+(run clean-1, `runs/clean-1.rst`): every stage from synthesis to GDS, the
+hand-off views, the whole sign-off in both modes at SS, TT and FF (run
+signoff-2, `runs/signoff-2.rst`) and the project's own checks. The routed
+result is the one a clean checkout of commit 17d882f gives; the run was
+restarted twice as the flow changed, and make's content stamps kept the
+stages whose inputs had not changed.
+
+Sign-off passes 24 checks. Two are open, each item on `signoff/pending`:
+hold at FF misses by 1.9 ps at two `s_axis_tdata` inputs, and 12 (TT) and
+22 (FF) load pins of one 72-load net are over the 320 ps slew limit. Setup,
+the clock checks, DRC, LVS, routing, IR drop and power pass. Signoff-2 ran
+with the pending list of the previous run, whose stale rows made its last
+line read SIGNOFF FAIL; with the list renewed, `signoff run --only
+slack,clocks,electrical` on the same database reads OPEN for hold and slew
+and PASS for the clocks.
 The RTL is frozen (commit 213cd4d) and the outline is fixed from 54% starting
 utilization.
 
-The routed design is run freeze-1: its synthesis, placement, clock tree and
-global route ran with the flow of c64eb21 to c8fc3bd (an older clock tree and
-scan stitching), and its detailed route, ECO, fill, GDS and hand-off views
-with the flow of this commit. The whole sign-off (`signoff run
-signoff/eja.toml`, both modes, SS, TT and FF) on it is run signoff-1
-(`runs/signoff-1.rst`); DRC, LVS, routing, IR drop, power, equivalence,
-crossings and the gate-level benches pass. The committed flow has been run
-from synthesis through global route (run grt-2), where it meets setup
-(+2.2 ps) with half the hold buffers; it has not been routed, so `make
-signoff` from a clean checkout has not yet been run end to end. Detailed
-routing takes about two hours at 12 threads.
+Since clean-1 the flow caps data fanout at 24 in electrical repair at
+placement and global route (`MAX_FANOUT`), the fix for the slew item. That
+change has been run to the clock tree only (setup +2.1 ps there, against
++7.9 ps in clean-1) and not routed. Detailed routing takes about two and a
+half hours at 12 threads, and a whole `make signoff` about four hours.
 
 Figures below come from the runs and commits named in the last column. Run
 records are in `runs/`.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9702 | signoff-1 bench, 213cd4d |
-| CDR loop latency (workload, worst case at the ports) | at most 16 cycles | 14 | signoff-1 bench, 213cd4d |
-| Throughput at pattern lengths 33 and 127 | at least 7.8 | 7.9012 and 7.8992 | signoff-1 bench, 213cd4d |
-| Bench runs against the model | all pass | 14 of 14 items | signoff-1 |
-| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-1 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `signoff --only coverage`, a602802 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | signoff-1 |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff-1 |
-| Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | freeze-1 final, `make own-checks` |
-| Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (512 or 513 flops, and 97) | freeze-1 final, `make own-checks` |
+| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9702 | signoff-2 bench, 213cd4d |
+| CDR loop latency (workload, worst case at the ports) | at most 16 cycles | 14 | signoff-2 bench, 213cd4d |
+| Throughput at pattern lengths 33 and 127 | at least 7.8 | 7.9012 and 7.8992 | signoff-2 bench, 213cd4d |
+| Bench runs against the model | all pass | 14 of 14 items | signoff-2 |
+| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-2 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | signoff-2 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the window's two survivors proved unreachable (`make mutant-proof`) | signoff-2, 17d882f |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff-2 |
+| Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | clean-1 final, `make own-checks` |
+| Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (505 to 522 flops, and 97) | clean-1 final, `make own-checks` |
 | Outline | 1.6:1, 54% starting utilization | 256.554 x 160.38 um core (1.600:1, 54.0%), die 42,966 um2 | synthesis at 213cd4d |
-| Utilization | 54% at the start | 57.8% routed (cells, taps and macros, fill not counted) | signoff-1 |
-| SLVT share | at most 35% of cells | 19.0% of 88,588 cells | freeze-1 final, `scripts/check_floorplan.py` |
-| Setup at 1.0 GHz, SS, extracted | no negative slack | -6.3 ps at 1 endpoint (-26.9 ps before the ECO) | signoff-1 (signoff-0) |
-| Hold, FF, extracted, both modes | no negative slack | -3.5 ps at 7 endpoints (-6.7 ps before the ECO) | signoff-1 (signoff-0) |
-| Slew | Liberty's 320 ps | 20 pins over at SS (worst 369.5 ps), 2 at TT and FF | signoff-1 |
-| Clock slew at the registers (TT) | at most 60 ps | 125.2 ps at one port register (m_axis_tvalid_reg), 2 of 7,782 clock pins over; clock skew 72.5 ps, port-register skew 44.9 ps | signoff-1 |
-| Global-route overflow | none | 0 | freeze-1 |
-| Detailed route | no violation | 0 after 5 iterations; sign-off routing check passes | freeze-1, signoff-1 |
-| DRC and LVS | no class of error beyond a stock block's | pass | signoff-1 |
-| Static IR drop | at most 2% per rail | 1.10% (7.7 mV), fed over the M9 supply pins | signoff-1 |
-| Power (workload, 1.0 GHz) | reported | 49.6 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.3 mW clock, 0.86 mW leakage (TT) | signoff-1 |
-| Sign-off | SIGNOFF PASS | 25 checks pass, 3 open (slack, clocks, electrical), 6 not applicable (record: figures written to `runs/signoff.csv`, not compared) | signoff-1 |
+| Utilization | 54% at the start | 57.8% routed (cells, taps and macros, fill not counted) | signoff-2 |
+| SLVT share | at most 35% of cells | 19.2% of 88,148 cells | clean-1 final, `scripts/check_floorplan.py` |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | +1.6 ps (-57.6 ps before the ECO) | signoff-2 (clean-1 5_route) |
+| Hold, FF, extracted, both modes | no negative slack | -1.9 ps at 2 endpoints, -3.1 ps in all (-5.2 ps before the ECO) | signoff-2 (clean-1 5_route) |
+| Slew | Liberty's 320 ps | none over at SS; 12 pins at TT (worst 323.2 ps) and 22 at FF (worst 343.4 ps), all on one net | signoff-2 |
+| Clock slew at the registers | at most 60 ps | 53.9 ps; clock skew 58.9 ps, port-register skew 32.6 ps | signoff-2 |
+| Global-route overflow | none | 0 | clean-1 |
+| Detailed route | no violation | 0 after 5 iterations; sign-off routing check passes | clean-1, signoff-2 |
+| DRC and LVS | no class of error beyond a stock block's | pass | signoff-2 |
+| Static IR drop | at most 2% per rail | 1.10% (7.7 mV), fed over the M9 supply pins | signoff-2 |
+| Power (workload, 1.0 GHz) | reported | 49.6 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.2 mW clock, 0.86 mW leakage (TT) | signoff-2 |
+| Sign-off | SIGNOFF PASS | 24 checks pass, 2 open (slack: hold; electrical: slew), clocks pass with the renewed list; 7 not applicable (record: figures written to `runs/signoff.csv`, not compared) | signoff-2 and the `--only` run |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 requirements' estimate of 50,000. Six lanes would be nearer that estimate but
@@ -79,29 +84,24 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 ## Open items
 
-- Setup, -6.3 ps at SS (signoff-1): the loop carry into the window's ready
-  register, which the freeze-1 tree clocks 93 ps before its source. All its
-  cells are SLVT after the ECO. The committed flow (run grt-2) meets setup
-  at global route and should be routed next.
-- Hold, -3.5 ps at FF in both modes (signoff-1): `s_axis_tdata` into the
-  window's beat registers, clocked about 20 ps after the mean arrival.
-  Needs delay buffers, that is routing.
-- Slew: 20 pins over 320 ps at SS, on nets driven by the averager's slot
-  flip-flops and repair buffers beside the macro channels, and two clock-gate
-  test enables at the end of the scan enable tree at TT and FF. The ECO
-  swaps no flip-flop flavour yet.
-- Clock slew: `m_axis_tvalid_reg` hangs on a trunk net of the freeze-1 tree
-  (12 leaf buffers and this one flip-flop), 125.2 ps at TT against 60 ps.
-- The ECO is by flavour swaps only. Buffering with an incremental detailed
-  route started the router over on every net, so misses that need a buffer
-  go back to the stages before routing.
-- `make signoff` from a clean checkout (every stage from synthesis) has not
-  been run end to end; the routed database comes from the freeze-1 stages.
-- Macro clock leads: 36 to 55 ps in the committed flow's tree (grt-2,
-  estimated before routing), against about 50 ps in the plan; freeze-1's
-  routed tree has -3.6 to 25 ps.
-- `s_axis_tvalid` reaches the window's ready, record and valid registers
-  through about four gates (interface, Ports).
+- Hold, -1.9 ps at FF in both modes (signoff-2): `s_axis_tdata[11]` and
+  `[7]` into the window's beat registers, which the tree clocks about 26 ps
+  after the mean arrival that the port budget counts from. Each path has a
+  hold buffer from global route and RVT input buffers after the ECO; the
+  rest needs a longer delay, that is routing. The port registers are not
+  yet placed on the tree near the mean arrival, as the plan asks.
+- Slew, 12 pins at TT and 22 at FF (signoff-2), the loads of net6081: one
+  BUFx10 SLVT repair buffer with 72 loads along 40 um of bank 2's pin edge,
+  in the bank's write-phase mask over its 256 read-data bits. Its own output
+  slew is 58 ps, and no flavour swap is left. The fanout cap of 24 that the
+  flow now applies is meant to cure it, and has not been routed.
+- After detailed routing, setup read -57.6 ps on the averager's sum
+  read-out paths (RVT cells on long wires, behind a read-bank select of
+  fanout 69 and 80), against +3.2 ps at global route; the ECO's swaps
+  closed it. The global-route estimate is optimistic on such nets.
+- The ECO works by flavour swaps only. An ECO with buffers and an
+  incremental detailed route laid every net again and was stopped, so
+  misses that need a buffer go back to the stages before routing.
 - The stage reports count fill cells among the cells once fill is placed
   (`reports/6_final.txt`); the floorplan check and sign-off leave them out.
 - Three mutants survive: two in the window's `s_axis_tready` logic (a room
@@ -116,6 +116,8 @@ cannot meet the throughput target, so the design stays at 8 lanes
   for it. The mutant bars are met (29 of 30, 18 of 20).
 - One branch is not covered: the final `else` of the averager's aligner,
   which runs only when scan opens its clock gate in mode `shift`.
+- `s_axis_tvalid` reaches the window's ready, record and valid registers
+  through about four gates (interface, Ports).
 - The detector sees the CTLE's residual ISI, so on the workload's channel
   about half of the symbols of pairs ending on a middle level report a
   saturated timing error (specification, Timing error in 1/256 UI).
@@ -141,7 +143,8 @@ make test
 ```
 
 It runs the model's unit tests, then the testbench, mutants and coverage
-through the sign-off command and the RTL four-state simulation, side by side
+through the sign-off command, the RTL four-state simulation and the proof of
+the window's surviving mutants, side by side
 with the flow from synthesis through global placement and scan stitching
 (with its checks of constraints, macros and supplies), the floorplan and scan
 check (and the same check on a floorplan built to fail), and the sign-off
@@ -159,5 +162,5 @@ part of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 The project needs the `signoff` command installed on the machine (the
 project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD,
-Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 with
-pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+Yosys with `read_slang`, SymbiYosys with abc, Verilator, Icarus Verilog,
+KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
