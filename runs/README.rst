@@ -121,10 +121,10 @@ uncertainty in.
      - 23,763 (57.8%)
    * - fanout-1 (no record)
      - clean-1's scan database, flow with MAX_FANOUT 24
-     - detailed placement, clock tree, global route (setup repair running when recorded)
-     - -2.4 at placement, +2.1 after the tree, -28.5 at global route before repair, -142.0 after the global-route slew and fanout repair
-     - -3.3, 0
-     - 
-     - 
+     - detailed placement, clock tree, global route with repair
+     - -2.4 at placement, +2.1 after the tree, -28.5 at global route before repair, -142.0 after its slew and fanout repair, -1.6 after setup and hold repair
+     - -1.6
+     - +1.5 (2,843 hold buffers)
+     - 0
      - not routed
-     - 23,593 after the tree (57%)
+     - 23,835 (58%)

@@ -44,10 +44,12 @@ utilization.
 
 Since clean-1 the flow caps data fanout at 24 in electrical repair at
 placement and global route (`MAX_FANOUT`), the fix for the slew item. That
-change has been run to global route only (run fanout-1, not finished): setup
-+2.1 ps after the tree (clean-1: +7.9 ps), but the fanout repair at global
-route took the worst setup path from -28.5 to -142 ps before setup repair
-(clean-1: -55 ps), so the cap may belong at placement alone. Detailed routing takes about two and a
+change has been run to global route only (run fanout-1): the fanout repair
+there took the worst setup path from -28.5 to -142 ps before setup repair
+(clean-1: -55 ps), and setup repair brought it back to -1.6 ps at one
+endpoint (the loop carry into the window's ready register), with hold at
++1.5 ps after 2,843 hold buffers and 89,526 cells (clean-1: +3.2 ps,
++2.3 ps, 88,148). It has not been routed. Detailed routing takes about two and a
 half hours at 12 threads, and a whole `make signoff` about four hours.
 
 Figures below come from the runs and commits named in the last column. Run
