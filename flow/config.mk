@@ -58,7 +58,8 @@ SETUP_MARGIN_PS = 10
 # routing (s_axis inputs), and a block placed in a top loses a few more ps of hold to flat
 # timing, so the margin is 14.
 HOLD_MARGIN_PS = 14
-# Electrical repair at placement and global route splits every data net of more loads
+INPUT_HOLD_MARGIN_PS = 10
+# Electrical repair at placement and in the tree stage splits every data net of more loads
 MAX_FANOUT = 24
 # Slew is repaired on global-route parasitics, which read lower than the extracted wires: at
 # no margin the freeze run had 63 pins over the 320 ps limit after routing.

@@ -87,8 +87,10 @@ foreach gate [$block getInsts] {
   }
   lappend split_report [format "%-56s %5d registers, %3d copies" [$gate getName] [llength $sinks] $copy]
 }
-# Each enable now reaches many copies, so its net is buffered again.
+# Each enable now reaches many copies, so its net is buffered again, under the fanout cap of
+# placement.
 estimate_parasitics -placement
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 detailed_placement
 set file [open $reports/3_clock_gates.txt w]

@@ -24,8 +24,9 @@ estimate_parasitics -global_routing
 report_stage 4_grt_routed
 
 # repair on routed parasitics
-# Slew is repaired with a margin, since the extracted wires come out slower than these.
-set_max_fanout $::env(MAX_FANOUT) [current_design]
+# Slew is repaired with a margin, since the extracted wires come out slower than these. The
+# fanout cap is left to placement and the tree stage: applied here first, it split 68 nets on
+# critical paths and cost 113 ps of setup before repair.
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 global_route -start_incremental
 detailed_placement
@@ -43,13 +44,21 @@ report_stage 4_grt_setup
 # On global-route parasitics every hold buffer reroutes its nets at once, and the repair had
 # not ended after 40 minutes. It works on placement parasitics, and the new buffers are
 # routed afterwards.
+# The sample inputs get a further margin, since their capture registers lost about 16 ps of
+# hold between this estimate and the extracted layout on the freeze and clean runs.
 global_route -start_incremental
 estimate_parasitics -placement
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -min -$::env(INPUT_HOLD_MARGIN_PS) \
+  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repair_hold.rpt
 check_placement -verbose
+read_constraints
 estimate_parasitics -global_routing
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+report_check_types -max_fanout -violators > $reports/4_grt_fanout.txt
 
 report_stage 4_grt
 write_guides $out/4_grt.guide

@@ -81,3 +81,8 @@ min = 7.8
 [[goal]]
 figure = "bench_cdr_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 54% starting utilization, 1.6:1, long side west to east
+[[goal]]
+figure = "die_area_um2"
+max = 42970
