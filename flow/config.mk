@@ -53,6 +53,11 @@ MACRO_TAP_RADIUS = 150
 MACRO_TAP_DIRECT = 20
 MACRO_TAP_TRIALS = 4
 MACRO_CLOCK_TOLERANCE_PS = 12
+PORT_CLOCK_LEAD_PS = 10
+PORT_CLOCK_TOLERANCE_PS = 5
+PORT_TAP_BUFFER_SIZE = 8
+PORT_TAP_BUFFER_PS = 20
+PORT_TAP_RADIUS = 60
 SETUP_MARGIN_PS = 10
 # Hold is repaired on placement parasitics. With 8 ps the freeze run missed hold by 3.5 ps after
 # routing (s_axis inputs), and a block placed in a top loses a few more ps of hold to flat

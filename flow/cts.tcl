@@ -160,11 +160,7 @@ puts $file [join $trunk_report \n]
 close $file
 estimate_parasitics -placement
 
-# macro taps
-# Each macro is hung on an ungated clock net that passes near its clock pin, directly or
-# through a buffer of its own, whichever puts it closest to the target lead on its channel
-# registers (those that drive the macro's inputs). The few best candidates by estimate are
-# tried on the real tree and the best kept.
+# ungated clock nets
 set ungated {}
 set queue [list [[$block findBTerm core_clk] getNet]]
 while {[llength $queue]} {
@@ -197,6 +193,185 @@ proc mean_arrival {pin_names} {
 proc iterm_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
+
+# port registers
+# The port budgets count from the register nearest the mean arrival, and its clock path shares
+# little with a port register's, so the 5% derates on both take about 18 ps of an input's hold at
+# FF (the clean run missed by 1.9 ps with its beat registers 8 ps after the mean). Each gate or
+# register on a port path that the builder left later than the lead is hung on an earlier
+# ungated net, directly or through a buffer of its own. As for the macro taps, the best few
+# candidates by estimate are tried on the real tree.
+proc clock_element {iterm} {
+  set pin $iterm
+  while {1} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $iterm
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match BUF* $master]} {
+      return $iterm
+    }
+    set pin [$inst findITerm A]
+  }
+}
+
+proc hang_clock_pin {iterm net buffered} {
+  global block port_tap_buffer
+  if {!$buffered} {
+    $iterm connect $net
+    return ""
+  }
+  set name [string map {/ _ \\ {} \[ _ \] _} [iterm_name $iterm]]
+  set tap_net [odb::dbNet_create $block clock_port_tap_$name]
+  $tap_net setSigType CLOCK
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $port_tap_buffer] clock_port_tap_buffer_$name]
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  $iterm connect $tap_net
+  lassign [$iterm getAvgXY] found x y
+  $tap setLocation $x $y
+  $tap setPlacementStatus PLACED
+  return $tap
+}
+
+set port_cells {}
+foreach pin [get_fanout -from [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}] \
+    -endpoints_only -flat] {
+  if {[string match */* [get_full_name $pin]]} {
+    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+foreach pin [get_fanin -to [get_ports {m_axis_tdata[*] m_axis_tuser[*] m_axis_tvalid m_axis_tlast s_axis_tready}] \
+    -startpoints_only -flat] {
+  if {[string match */* [get_full_name $pin]]} {
+    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set elements {}
+foreach cell [lsort -unique $port_cells] {
+  set clock_pin [[sta::sta_to_db_inst [get_cells $cell]] findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set element [clock_element $clock_pin]
+  set element_name [expr {$element eq $clock_pin ? "$cell/CLK" : [iterm_name $element]}]
+  dict lappend elements $element_name $cell/CLK
+}
+
+set all_mean [mean_clock_arrival core_clk slow]
+set port_target [expr {$all_mean - $::env(PORT_CLOCK_LEAD_PS)}]
+set port_radius [expr {$::env(PORT_TAP_RADIUS) * $dbu}]
+set port_tap_buffer BUFx$::env(PORT_TAP_BUFFER_SIZE)_ASAP7_75t_$first_vt
+set tolerance $::env(PORT_CLOCK_TOLERANCE_PS)
+set pending {}
+set before {}
+dict for {element_name register_pins} $elements {
+  set arrival [mean_arrival $register_pins]
+  dict set before $element_name $arrival
+  if {$arrival - $port_target <= $tolerance} continue
+  set element [sta::sta_to_db_pin [get_pins $element_name]]
+  set home [$element getNet]
+  set element_target [expr {[pin_arrival $element_name] - ($arrival - $port_target)}]
+  lassign [$element getAvgXY] found pin_x pin_y
+  set ranked {}
+  foreach net $ungated {
+    if {$net eq $home} continue
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance <= $port_radius && (![llength $nearest] || $distance < [lindex $nearest 0])} {
+        set nearest [list $distance $iterm]
+      }
+    }
+    if {![llength $nearest]} continue
+    lassign $nearest distance iterm
+    set microns [expr {double($distance) / $dbu}]
+    set net_arrival [pin_arrival [iterm_name $iterm]]
+    foreach buffered {0 1} {
+      if {!$buffered && $microns > $::env(MACRO_TAP_DIRECT)} continue
+      set estimate [expr {$net_arrival + $::env(PORT_TAP_BUFFER_PS) * $buffered + 0.3 * $microns}]
+      lappend ranked [list [expr {abs($estimate - $element_target)}] $net $buffered $microns]
+    }
+  }
+  set candidates [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(MACRO_TAP_TRIALS) - 1}]]
+  dict set pending $element_name [list $element $home $candidates [list [expr {$arrival - $port_target}] $home 0 0]]
+}
+utl::info FLW 25 "[dict size $pending] of [dict size $elements] port clock gates and registers later than the lead"
+
+# Every late element tries one candidate a round, so that a round takes one timing update.
+set chosen {}
+for {set round 0} {$round < $::env(MACRO_TAP_TRIALS) && [dict size $pending]} {incr round} {
+  set trials {}
+  dict for {element_name entry} $pending {
+    lassign $entry element home candidates best
+    set candidate [lindex $candidates $round]
+    if {![llength $candidate]} continue
+    lassign $candidate estimate_error net buffered distance
+    $element disconnect
+    dict set trials $element_name [list [hang_clock_pin $element $net $buffered] $net $buffered $distance]
+  }
+  if {![dict size $trials]} break
+  estimate_parasitics -placement
+  dict for {element_name trial} $trials {
+    lassign $trial tap net buffered distance
+    lassign [dict get $pending $element_name] element home candidates best
+    set error [expr {abs([mean_arrival [dict get $elements $element_name]] - $port_target)}]
+    if {$error < abs([lindex $best 0])} {
+      set best [list $error $net $buffered $distance]
+      dict set pending $element_name [list $element $home $candidates $best]
+    }
+    if {$error <= $tolerance} {
+      dict set chosen $element_name $best
+      dict unset pending $element_name
+      continue
+    }
+    set tap_net [$element getNet]
+    $element disconnect
+    if {$tap ne ""} {
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $tap_net
+    }
+    $element connect $home
+  }
+}
+dict for {element_name entry} $pending {
+  lassign $entry element home candidates best
+  lassign $best error net buffered distance
+  if {$net ne $home} {
+    $element disconnect
+    hang_clock_pin $element $net $buffered
+    dict set chosen $element_name $best
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+set port_report {}
+dict for {element_name register_pins} $elements {
+  set source "-"
+  if {[dict exists $chosen $element_name]} {
+    lassign [dict get $chosen $element_name] error net buffered distance
+    set source "[$net getName][expr {$buffered ? " through a tap buffer" : ""}] ([format %.1f $distance] um)"
+  }
+  lappend port_report [format "%-56s %4d %8.1f %8.1f  %s" $element_name [llength $register_pins] \
+    [expr {[dict get $before $element_name] - $all_mean}] [expr {[mean_arrival $register_pins] - $all_mean}] $source]
+}
+set file [open $reports/3_port_clock.txt w]
+puts $file "port registers against the mean arrival of all registers at the slow corner ([format %.1f $all_mean] ps), ps"
+puts $file [format "%-56s %4s %8s %8s  %s" "clock gate or register" regs before after source]
+puts $file [join $port_report \n]
+close $file
+
+# macro taps
+# Each macro is hung on an ungated clock net that passes near its clock pin, directly or
+# through a buffer of its own, whichever puts it closest to the target lead on its channel
+# registers (those that drive the macro's inputs). The few best candidates by estimate are
+# tried on the real tree and the best kept.
 
 # Hangs the macro's clock pin on the net, through a new buffer if asked; returns the buffer.
 proc hang_macro {macro net buffered} {

@@ -8,6 +8,12 @@ set_dont_use [split $::env(DONT_USE_CELLS)]
 set ::clock_tree_built 1
 read_constraints
 set_parasitics_estimate
+# Long nets on M5 and M6 run in packed bundles, and coupling made the averager's read-out wires
+# extract at up to 0.27 fF/um on M6 against the platform's 0.176, so that path lost 103 ps
+# from this estimate to the extracted layout on the clean run. Here each layer takes the 90th
+# percentile of that run's long nets, and the resistance must be given again with it.
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.83E-01
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.49E-01
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
