@@ -194,6 +194,37 @@ proc iterm_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# Candidate taps near a pin on the ungated nets, ranked by how far each misses the target. The
+# estimate takes the arrival at the net's pin nearest the target pin, a tap buffer's delay, and
+# 0.3 ps for each micrometre of wire. A direct connection is only taken for a net that passes
+# close by, to keep the load on the tree small.
+proc rank_taps {pin_x pin_y radius skip buffer_ps target {masters *}} {
+  global ungated dbu
+  set ranked {}
+  foreach net $ungated {
+    if {$net eq $skip} continue
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      if {![string match $masters [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance <= $radius && (![llength $nearest] || $distance < [lindex $nearest 0])} {
+        set nearest [list $distance $iterm]
+      }
+    }
+    if {![llength $nearest]} continue
+    lassign $nearest distance iterm
+    set arrival [pin_arrival [iterm_name $iterm]]
+    set microns [expr {double($distance) / $dbu}]
+    foreach buffered {0 1} {
+      if {!$buffered && $microns > $::env(MACRO_TAP_DIRECT)} continue
+      set estimate [expr {$arrival + $buffer_ps * $buffered + 0.3 * $microns}]
+      lappend ranked [list [expr {abs($estimate - $target)}] $net $buffered $microns]
+    }
+  }
+  return [lsort -real -index 0 $ranked]
+}
+
 # port registers
 # The port budgets count from the register nearest the mean arrival, and its clock path shares
 # little with a port register's, so the 5% derates on both take about 18 ps of an input's hold at
@@ -276,28 +307,7 @@ dict for {element_name register_pins} $elements {
   set home [$element getNet]
   set element_target [expr {[pin_arrival $element_name] - ($arrival - $port_target)}]
   lassign [$element getAvgXY] found pin_x pin_y
-  set ranked {}
-  foreach net $ungated {
-    if {$net eq $home} continue
-    set nearest {}
-    foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance <= $port_radius && (![llength $nearest] || $distance < [lindex $nearest 0])} {
-        set nearest [list $distance $iterm]
-      }
-    }
-    if {![llength $nearest]} continue
-    lassign $nearest distance iterm
-    set microns [expr {double($distance) / $dbu}]
-    set net_arrival [pin_arrival [iterm_name $iterm]]
-    foreach buffered {0 1} {
-      if {!$buffered && $microns > $::env(MACRO_TAP_DIRECT)} continue
-      set estimate [expr {$net_arrival + $::env(PORT_TAP_BUFFER_PS) * $buffered + 0.3 * $microns}]
-      lappend ranked [list [expr {abs($estimate - $element_target)}] $net $buffered $microns]
-    }
-  }
+  set ranked [rank_taps $pin_x $pin_y $port_radius $home $::env(PORT_TAP_BUFFER_PS) $element_target BUF*]
   set candidates [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(MACRO_TAP_TRIALS) - 1}]]
   dict set pending $element_name [list $element $home $candidates [list [expr {$arrival - $port_target}] $home 0 0]]
 }
@@ -431,31 +441,8 @@ dict for {macro_name clock_net} $macro_clocks {
   set launch_clock_pins [lsort -unique $launch_clock_pins]
   set target [expr {[mean_arrival $launch_clock_pins] - $lead}]
 
-  # The estimate takes the arrival at the net's pin nearest the macro, the tap buffer's delay
-  # into the macro's 25 fF clock pin, and 0.3 ps for each micrometre of wire. A direct
-  # connection is only taken for a net that passes close by, to keep the load on the tree
-  # small.
   lassign [[$macro findITerm clk] getAvgXY] found pin_x pin_y
-  set ranked {}
-  foreach net $ungated {
-    set nearest {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance <= $radius && (![llength $nearest] || $distance < [lindex $nearest 0])} {
-        set nearest [list $distance $iterm]
-      }
-    }
-    if {![llength $nearest]} continue
-    lassign $nearest distance iterm
-    set arrival [pin_arrival [iterm_name $iterm]]
-    set microns [expr {double($distance) / $dbu}]
-    foreach buffered {0 1} {
-      if {!$buffered && $microns > $::env(MACRO_TAP_DIRECT)} continue
-      set estimate [expr {$arrival + $::env(MACRO_TAP_BUFFER_PS) * $buffered + 0.3 * $microns}]
-      lappend ranked [list [expr {abs($estimate - $target)}] $net $buffered $microns]
-    }
-  }
+  set ranked [rank_taps $pin_x $pin_y $radius "" $::env(MACRO_TAP_BUFFER_PS) $target]
   if {![llength $ranked]} {
     utl::error FLW 21 "no ungated clock net within $::env(MACRO_TAP_RADIUS) um of $macro_name/clk"
   }
