@@ -861,8 +861,11 @@ stopped. The swaps are listed in
 wrote it (``flow/eco_apply.tcl``), since extraction drops the router's
 patches from the session's database.
 
-``make views`` gathers the hand-off views under ``FLOW_OUT/views``: GDS,
-abstract LEF, a timing model for the slow and for the fast corner (each
-written in a session with that corner alone, from the functional constraints
-without the input driving cell), the final netlist, its SPEF, and the SDC of
-each mode.
+``make views`` writes the hand-off views under ``FLOW_OUT/views``: the GDS
+with fill, an abstract LEF, the final netlist with and without taps and fill,
+the SDC of each mode, and for each sign-off corner (SS, TT and FF) a SPEF and
+a timing model. Each corner's SPEF is extracted with the platform's rules,
+as sign-off extracts it, and its model is written in a session with that
+corner's library and SPEF alone, from the functional constraints without the
+input driving cell. The EJA integration notes give the figures that the
+parent needs.

@@ -80,21 +80,33 @@ eco: $(FLOW_OUT)/5_eco.odb
 final: $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/routed.png
 gds: $(FLOW_OUT)/6_final.gds
 
-# Hand-off views: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the
-# constraints of both modes, gathered in one folder.
+# Hand-off views under views/: GDS with fill, abstract LEF, netlists with and without the
+# physical-only cells, and for each sign-off corner a SPEF and a timing model, each corner in a
+# session of its own; then the SDC of each mode.
 VIEWS := $(FLOW_OUT)/views
-views: $(VIEWS)/eja.lef $(VIEWS)/eja_fast.lib $(FLOW_OUT)/6_final.gds
-	cp $(FLOW_OUT)/6_final.gds $(VIEWS)/eja.gds
-	cp $(FLOW_OUT)/6_final.v $(VIEWS)/eja.v
-	cp $(FLOW_OUT)/6_final.spef $(VIEWS)/eja.spef
-	cp constraints/eja_func.sdc constraints/eja_shift.sdc $(VIEWS)/
+VIEW_CORNERS := SS TT FF
+view_files := $(FLOW_OUT)/6_final.odb flow/common.tcl flow/platform.tcl
+views: $(VIEWS)/eja.gds $(VIEWS)/eja.lef $(VIEWS)/eja.v $(VIEWS)/eja_physical.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/eja_$(corner).lib $(VIEWS)/eja_$(corner).spef) \
+  $(VIEWS)/eja_func.sdc $(VIEWS)/eja_shift.sdc
 
-$(VIEWS)/eja.lef $(VIEWS)/eja_slow.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl
+$(VIEWS)/eja.gds: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(VIEWS)
-	VIEW_CORNER=slow $(OPENROAD) $(call stage_script,flow/views.tcl) > $(LOGS)/views_slow.log 2>&1 || { tail -30 $(LOGS)/views_slow.log; exit 1; }
+	cp $< $@
 
-$(VIEWS)/eja_fast.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl $(VIEWS)/eja_slow.lib
-	VIEW_CORNER=fast $(OPENROAD) $(call stage_script,flow/views.tcl) > $(LOGS)/views_fast.log 2>&1 || { tail -30 $(LOGS)/views_fast.log; exit 1; }
+$(VIEWS)/eja.lef $(VIEWS)/eja.v $(VIEWS)/eja_physical.v &: $(view_files) flow/views_abstract.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(OPENROAD) $(call stage_script,flow/views_abstract.tcl) > $(LOGS)/views_abstract.log 2>&1 \
+	  || { tail -30 $(LOGS)/views_abstract.log; exit 1; }
+
+$(VIEWS)/eja_%.lib $(VIEWS)/eja_%.spef: $(view_files) flow/views_timing.tcl constraints/eja_func.sdc
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW_CORNER=$* $(OPENROAD) $(call stage_script,flow/views_timing.tcl) > $(LOGS)/views_$*.log 2>&1 \
+	  || { tail -30 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/eja_%.sdc: constraints/eja_%.sdc
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 # The CI part of the flow, in its own folder: synthesis through global placement (without
 # the timing-driven passes) and scan stitching, then the checks of constraints, macros,

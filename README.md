@@ -162,6 +162,28 @@ SDC of each mode), and runs the whole sign-off and the project's own checks
 routing-layer and Vt check of the routed design). It takes hours and is not
 part of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
+## Hand-off views
+
+`make views` writes the views for chip integration from the final routed
+database (`build/flow/6_final.odb`), and `make signoff` calls it. Each file
+is also a make target of its own, for example `make
+build/flow/views/eja_FF.lib`. The EJA integration notes say how to place,
+power and time the block.
+
+| View | Make target | File under `build/` | Corner or mode |
+|---|---|---|---|
+| GDS with fill | `views` | `flow/views/eja.gds` | |
+| Abstract LEF | `views` | `flow/views/eja.lef` | |
+| Liberty timing model | `views` | `flow/views/eja_SS.lib`, `eja_TT.lib`, `eja_FF.lib` | SS, TT, FF; mode `func` |
+| Netlist without taps and fill | `views` | `flow/views/eja.v` | |
+| Netlist with taps and fill | `views` | `flow/views/eja_physical.v` | |
+| SPEF | `views` | `flow/views/eja_SS.spef`, `eja_TT.spef`, `eja_FF.spef` | SS, TT, FF |
+| SDC | `views` | `flow/views/eja_func.sdc`, `eja_shift.sdc` | `func`, `shift` |
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+extraction, as the sign-off's do. Each timing model is written in a session
+with its corner's library and SPEF alone.
+
 ## Tools
 
 The project needs the `signoff` command installed on the machine (the
