@@ -35,12 +35,16 @@ mutants: bench
 coverage: mutants
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_CORES)
 
-# Proof that the window's two surviving mutants change no reachable state, after the two runs
-# that must fail: without the top's advance rule, and the reachability of the mutants' states
+# Proofs that the surviving mutants change no reachable state, each after two runs that must
+# fail. Window: without the top's advance rule, and the reachability of the mutants' states.
+# Averager: the same check on bank 0, and the reachability of bank 3's read cycle.
 mutant-proof:
 	$(PYTHON) scripts/window_mutant_proof.py --expect-fail rtl build/formal/window
 	$(PYTHON) scripts/window_mutant_proof.py --reach rtl build/formal/window
 	$(PYTHON) scripts/window_mutant_proof.py rtl build/formal/window
+	$(PYTHON) scripts/averager_mutant_proof.py --expect-fail rtl build/formal/averager
+	$(PYTHON) scripts/averager_mutant_proof.py --reach rtl build/formal/averager
+	$(PYTHON) scripts/averager_mutant_proof.py rtl build/formal/averager
 
 # Constraints and taps of the CI placement, judged by the sign-off command
 early-ci: ci-flow

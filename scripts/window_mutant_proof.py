@@ -4,11 +4,9 @@
 Usage: window_mutant_proof.py [--expect-fail | --reach] RTL_DIR OUT_DIR
 """
 import pathlib
-import re
-import subprocess
 import sys
 
-TIMEOUT_S = 600
+import formal_unit
 
 # Each clock gate of the window becomes the enable of its registers, test enable included, and
 # abc pdr proves that neither mutated expression ever decides a register. The top drives
@@ -54,27 +52,8 @@ REACH = """\
 
 def formal_copy(source: str, assume_advance: bool, assertions: str) -> str:
     """The window with each gated clock turned into its registers' enable, and the properties."""
-    gates = {}
-    for match in re.finditer(r"eja_clock_gate\s+(\w+)\s*\((.*?)\);", source, re.S):
-        body = match.group(2)
-        enable = re.search(r"\.enable\s*\(([^()]*)\)", body)
-        gated = re.search(r"\.gated_clk\s*\(\s*(\w+)\s*\)", body)
-        if not enable or not gated:
-            sys.exit(f"clock gate {match.group(1)}: enable or gated clock not found")
-        gates[gated.group(1)] = enable.group(1).strip()
-    if not gates:
-        sys.exit("no clock gate found in the window")
-    for gated_clk, enable in gates.items():
-        pattern = rf"always_ff\s*@\(\s*posedge\s+{gated_clk}\s*\)\s*begin"
-        source, count = re.subn(pattern, f"always_ff @(posedge clk) if (({enable}) | test_enable) begin",
-                                source)
-        if count == 0:
-            sys.exit(f"no register block on {gated_clk}")
     block = ASSUMPTIONS + (ADVANCE_ASSUMPTION if assume_advance else "") + assertions
-    end = source.rfind("endmodule")
-    if end < 0:
-        sys.exit("window: endmodule not found")
-    return source[:end] + block + "\n" + source[end:]
+    return formal_unit.with_properties(formal_unit.ungated(source, "window"), block, "window")
 
 
 def main() -> int:
@@ -92,45 +71,9 @@ def main() -> int:
 
     (out / f"{name}.sv").write_text(formal_copy((rtl / "eja_window.sv").read_text(),
                                                 assume_advance, assertions))
-    (out / "clock_gate_stub.sv").write_text(
-        "// The clock gate's output is unused in the formal copy of the window\n"
-        "module eja_clock_gate (input logic clk, input logic enable, input logic test_enable,\n"
-        "                       output logic gated_clk);\n"
-        "  assign gated_clk = clk;\n"
-        "endmodule\n")
-    (out / f"{name}.sby").write_text(f"""\
-[options]
-mode prove
-
-[engines]
-abc pdr
-
-[script]
-read_slang --top eja_window --single-unit eja_pkg.sv clock_gate_stub.sv {name}.sv -D FORMAL
-prep -top eja_window
-async2sync
-dffunmap
-
-[files]
-{rtl / 'eja_pkg.sv'}
-{out / 'clock_gate_stub.sv'}
-{out / f'{name}.sv'}
-""")
-    try:
-        run = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=out, capture_output=True, text=True,
-                             timeout=TIMEOUT_S)
-    except subprocess.TimeoutExpired:
-        print(f"{name}: time-out after {TIMEOUT_S} s")
-        return 1
-    (out / f"{name}.log").write_text(run.stdout + run.stderr)
-    done = re.findall(r"DONE \((\w+), rc=\d+\)", run.stdout)
-    if not done:
-        print(f"{name}: no result in the SymbiYosys output (see {out / (name + '.log')})")
-        return 1
-    result = done[-1]
-    expected = "FAIL" if expect_fail else "PASS"
-    print(f"{name}: {result} (expected {expected})")
-    return 0 if result == expected else 1
+    (out / "clock_gate_stub.sv").write_text(formal_unit.CLOCK_GATE_STUB)
+    files = [rtl / "eja_pkg.sv", out / "clock_gate_stub.sv", out / f"{name}.sv"]
+    return formal_unit.run_sby(out, name, "eja_window", files, "abc pdr", None, expect_fail)
 
 
 if __name__ == "__main__":

@@ -63,7 +63,7 @@ records are in `runs/`.
 | Bench runs against the model | all pass | 14 of 14 items | signoff-2 |
 | Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-2 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | signoff-2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the window's two survivors proved unreachable (`make mutant-proof`) | signoff-2, 17d882f |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors proved to change no reachable state (`make mutant-proof`) | signoff-2, 17d882f |
 | Equivalence, RTL match, structure, crossings | pass | pass | signoff-2 |
 | Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | clean-1 final, `make own-checks` |
 | Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (505 to 522 flops, and 97) | clean-1 final, `make own-checks` |
@@ -108,16 +108,22 @@ cannot meet the throughput target, so the design stays at 8 lanes
   misses that need a buffer go back to the stages before routing.
 - The stage reports count fill cells among the cells once fill is placed
   (`reports/6_final.txt`); the floorplan check and sign-off leave them out.
-- Three mutants survive: two in the window's `s_axis_tready` logic (a room
-  check and the drain-end branch) and one in the averager queue's head load
-  of bank 3. The window's two change no reachable state: `make
-  mutant-proof` proves it (SymbiYosys, abc pdr, unbounded) on a copy of the
-  window whose clock gates become enables, after two runs that must fail
-  (without the top's rule that `advance` needs `window_ready`, and the
-  reachability of the states where the mutants could act); it is part of
-  `make test`. The bank 3 one needs a second word for one macro during its
-  read cycle, which only bank 0 sees at the pattern wrap; no proof was run
-  for it. The mutant bars are met (29 of 30, 18 of 20).
+- Three mutants survive, and `make mutant-proof` shows that none of them
+  changes a reachable state. It is part of `make test`, and each proof
+  follows two runs that must fail. Two are in the window's `s_axis_tready`
+  logic (a room check and the drain-end branch). They are proved by abc pdr,
+  unbounded, on a copy of the window whose clock gates become enables. The
+  runs that must fail drop the top's rule that `advance` needs
+  `window_ready`, and reach the states where the mutants could act. The
+  third loads bank 3's queue head on every push, which would matter only if
+  a second word reached the bank during its read cycle. Only bank 0 sees
+  that, at the pattern wrap when the word count is 1 mod 4, so no port
+  stimulus can kill it. It is proved by k-induction (SymbiYosys, Yices,
+  depth 6) on a copy of the averager and its banks, assuming only the
+  registers' rules on `PATTERN` and `CONTROL.ARM`. The runs that must fail
+  are the same check on bank 0, which fails at the pattern wrap, and the
+  reachability of bank 3's read cycle. The mutant bars are met (29 of 30,
+  18 of 20).
 - One branch is not covered: the final `else` of the averager's aligner,
   which runs only when scan opens its clock gate in mode `shift`.
 - `s_axis_tvalid` reaches the window's ready, record and valid registers
@@ -147,8 +153,8 @@ make test
 ```
 
 It runs the model's unit tests, then the testbench, mutants and coverage
-through the sign-off command, the RTL four-state simulation and the proof of
-the window's surviving mutants, side by side
+through the sign-off command, the RTL four-state simulation and the proofs of
+the surviving mutants, side by side
 with the flow from synthesis through global placement and scan stitching
 (with its checks of constraints, macros and supplies), the floorplan and scan
 check (and the same check on a floorplan built to fail), and the sign-off
@@ -166,5 +172,5 @@ part of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 The project needs the `signoff` command installed on the machine (the
 project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD,
-Yosys with `read_slang`, SymbiYosys with abc, Verilator, Icarus Verilog,
+Yosys with `read_slang`, SymbiYosys with abc and Yices, Verilator, Icarus Verilog,
 KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
