@@ -72,7 +72,8 @@ First review
      - ``m_axis_tready`` steers the output registers' load enable in the
        same cycle through one gate and a buffer tree. A registered copy feeds
        ``advance``.
-     - ``lms`` with stalls, ``patterns``; east port timing at the slow corner
+     - ``lms`` with stalls, ``patterns``; east port setup at SS in sign-off
+       run signoff-2
    * - R7
      - A freeze that crosses from ``pclk`` at some core cycle lands about
        1,000 groups earlier in a run with bubbles than in one without, and a
@@ -103,14 +104,18 @@ First review
        1,064 macro inputs at the fast corner.
      - medium
      - The macros are clocked about 50 ps ahead of their channel registers.
-     - hold at the fast corner after the clock tree (not run yet)
+     - Run clean-1: the macros are clocked 44 to 53 ps ahead of their
+       channel registers (``reports/3_macro_clock.txt``), the whole block
+       took 2,825 hold buffers, and sign-off run signoff-2 found no hold
+       miss at any macro input at FF
    * - R11
      - The port budgets left out the driver, setup and clock-to-output, and a
        full-adder chain cannot fit an 8-level tree in one cycle.
      - low
      - Budgets restated (west input about 250 ps inside the block, east about
        425 ps) and the trees built from XOR-based 4:2 compressors.
-     - placed timing at the slow corner on the port paths and FFE stages
+     - port paths and FFE stages at SS in sign-off run signoff-2 (setup
+       passes)
 
 Second review
 -------------
