@@ -852,14 +852,34 @@ path take a slower one where their own setup slack is at least
 net over its slew limit, and only where the paths that it launches keep
 ``FLOP_SWAP_HOLD_PS`` of hold slack; clock gates and clock-tree cells keep
 theirs. The kit's flavours of a cell share their pins, so the
-wires stay as they are. Misses that need a buffer or a clock change go back
-to the stages before routing: an ECO with buffers and an incremental detailed
-route was tried on the freeze run's database, and the router laid every net
-again (iteration 0 ran slower than in the first detailed route), so it was
-stopped. The swaps are listed in
-``reports/5_eco_swaps.txt`` and applied to the routed database as the router
-wrote it (``flow/eco_apply.tcl``), since extraction drops the router's
-patches from the session's database.
+wires stay as they are.
+
+What the swaps leave is repaired by buffers. An endpoint still under
+``ECO_HOLD_MARGIN_PS`` of hold slack gets buffers (``ECO_HOLD_BUFFER``) in
+front of its pin, one at a time, while its own setup slack stays above
+``HOLD_SWAP_SETUP_PS``. A net whose loads are still over their slew limit has
+its loads sorted along the longer side of their bounding box and split into
+groups of at most ``MAX_FANOUT``, each behind a buffer (``ECO_SLEW_BUFFER``)
+at the group's centre. The swaps and buffers are listed in
+``reports/5_eco_swaps.txt`` and ``reports/5_eco_buffers.txt`` and applied to
+the routed database as the router wrote it (``flow/eco_apply.tcl``), since
+extraction drops the router's patches from the session's database. The new
+cells are legalized with every other cell locked, the nets on them lose their
+wires and get guides from an incremental global route.
+
+Run on the whole database for a few nets, the detailed router still loads
+and checks every region in its incremental passes, which needed more than
+14 GB here. ``flow/eco_route.py`` therefore holds every routed net as a
+special net, whose shapes the router takes as fixed, routes the nets without
+wires, and gives the held nets their own wires and guides back unchanged.
+Nets with a wire on M1 or M2 within ``ECO_CELL_CLEARANCE_UM`` of a new cell
+are routed again as well, since a held wire over a new cell can short its
+pins. The pin access catalog is cleared before the route, because the
+router crashes at its end on new cells beside cells that still have theirs.
+The stage stops with an error if the router leaves a violation or a
+net without wire. It then extracts the new wires and reports timing
+(``reports/5_eco.txt``) and the electrical checks
+(``reports/5_eco_electrical.txt``).
 
 ``make views`` gathers the hand-off views under ``FLOW_OUT/views``: GDS,
 abstract LEF, a timing model for the slow and for the fast corner (each

@@ -69,6 +69,13 @@ HOLD_SWAP_SETUP_PS = 40
 # ECO: a flip-flop that drives a net over its slew limit may take a faster flavour only with
 # this much hold slack on the paths that it launches
 FLOP_SWAP_HOLD_PS = 15
+# ECO: endpoints under this hold slack after the swaps get buffers. A block placed in a top
+# reads a few ps less hold there than alone.
+ECO_HOLD_MARGIN_PS = 5
+ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# ECO: nets with a wire on M1 or M2 this close to a new cell are routed again with its nets
+ECO_CELL_CLEARANCE_UM = 0.1
 
 # routing
 # Signals on M2 to M7, clocks from M4 up. The share of tracks that global routing leaves free

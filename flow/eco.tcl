@@ -1,10 +1,10 @@
-# ECO on the routed database: timing on parasitics extracted from the routed wires, then the
-# remaining setup and hold misses repaired by threshold-voltage swaps alone.
+# ECO on the routed database: timing on parasitics extracted from the routed wires, the
+# remaining setup and hold misses repaired by threshold-voltage swaps, and what the swaps leave
+# repaired by buffers.
 #
 # The kit's flavours of a cell differ only in their implant layers, so a swap moves no pin and
-# needs no new wire. An ECO with buffers needs the detailed router again, and on the freeze
-# run's database it started over on every net (a fifth of the block in nine minutes at 12
-# threads, with 33 GB in use), so buffers are left to the stages before routing.
+# needs no new wire. Buffers are only chosen here: flow/eco_apply.tcl inserts them on the
+# routed database, and flow/eco_route.py routes only the nets that they touch.
 # Setup: cells on failing paths move to a faster flavour (RVT to LVT to SLVT).
 # Slew: the driver of each net over its slew limit moves to a faster flavour.
 # Hold: cells on failing paths whose own setup slack allows it move to a slower flavour
@@ -12,6 +12,10 @@
 # changes flavour only as the driver of a net over its slew limit, and only where the paths
 # that it launches keep FLOP_SWAP_HOLD_PS of hold slack, since a faster flavour launches
 # earlier.
+# Hold buffers: an endpoint still under ECO_HOLD_MARGIN_PS of hold slack gets buffers in front
+# of its pin, one at a time, while its setup slack stays above HOLD_SWAP_SETUP_PS.
+# Slew buffers: a net whose loads are still over their slew limit has its loads split by
+# position into groups of at most MAX_FANOUT, each behind a buffer of its own.
 
 source flow/common.tcl
 
@@ -193,6 +197,92 @@ for {set round 1} {$round <= 20 && [worst min] < 0} {incr round} {
   if {$count == 0} break
 }
 
+# buffers
+set buffers {}
+set buffer_counts [dict create hold 0 slew 0]
+set microns [[ord::get_db_block] getDbUnitsPerMicron]
+
+# Inserts a buffer in front of the load pins and names it and its new net, in the form that
+# flow/eco_apply.tcl replays. The resizer's own names carry a counter that differs between
+# sessions, so both are renamed.
+proc insert_eco_buffer {kind master location load_pins} {
+  global buffers buffer_counts
+  dict incr buffer_counts $kind
+  set number [dict get $buffer_counts $kind]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $load_pins -location $location \
+    -buffer_name eco_${kind}_buffer -net_name eco_${kind}_net]]
+  $buffer rename eco_${kind}_buffer_$number
+  [[$buffer getFirstOutput] getNet] rename eco_${kind}_net_$number
+  lappend buffers [list eco_${kind}_buffer_$number $master eco_${kind}_net_$number {*}$location \
+    {*}[lmap pin $load_pins {get_full_name $pin}]]
+}
+
+proc pin_location {pin} {
+  global microns
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {double($x) / $microns}] [expr {double($y) / $microns}]]
+}
+
+# hold buffers
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN_PS)] {
+  lappend endpoints [get_property $path_end endpoint]
+}
+foreach pin $endpoints {
+  for {set count 0} {$count < 4} {incr count} {
+    if {[get_property $pin slack_min] >= $::env(ECO_HOLD_MARGIN_PS)} break
+    if {[get_property $pin slack_max] < $::env(HOLD_SWAP_SETUP_PS)} break
+    insert_eco_buffer hold $::env(ECO_HOLD_BUFFER) [pin_location $pin] [list $pin]
+  }
+  utl::info FLW 46 [format "%s: %d hold buffers, hold slack %.1f ps, setup slack %.1f ps" [get_full_name $pin] \
+    $count [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+
+# slew buffers
+# The loads of a net over its slew limit are sorted along the longer side of their bounding
+# box and cut into equal groups.
+set slow_nets {}
+foreach pin_name [slew_violators] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+  set net [get_nets -of_objects $pin]
+  if {[lsearch -exact $slow_nets [get_full_name $net]] < 0} {
+    lappend slow_nets [get_full_name $net]
+  }
+}
+foreach net_name $slow_nets {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    lappend loads [list $pin {*}[pin_location $pin]]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set groups [expr {([llength $loads] + $::env(MAX_FANOUT) - 1) / $::env(MAX_FANOUT)}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    insert_eco_buffer slew $::env(ECO_SLEW_BUFFER) [list [format %.3f $x] [format %.3f $y]] \
+      [lmap load $group {lindex $load 0}]
+  }
+  utl::info FLW 47 "$net_name: [llength $loads] loads split into $groups groups"
+}
+utl::info FLW 48 [format "%d hold and %d slew buffers, worst setup %.1f ps, worst hold %.1f ps, %d pins over their slew limit" \
+  [dict get $buffer_counts hold] [dict get $buffer_counts slew] [worst max] [worst min] [llength [slew_violators]]]
+
+set file [open $reports/5_eco_buffers.txt w]
+puts $file "# buffer, master, output net, x and y (um), load pins (generated by flow/eco.tcl)"
+foreach buffer $buffers {
+  puts $file [join $buffer { }]
+}
+close $file
+
 set file [open $reports/5_eco_swaps.txt w]
 puts $file "# instance, master before, master after, reason (generated by flow/eco.tcl)"
 dict for {name swap} $swaps {
@@ -202,5 +292,5 @@ close $file
 utl::info FLW 33 "[dict size $swaps] cells changed flavour; list in reports/5_eco_swaps.txt"
 
 # Extraction drops the detailed router's patches from this session's database, so the swaps
-# are applied to a fresh copy of the routed database by flow/eco_apply.tcl.
-report_stage 5_eco
+# and buffers are applied to a fresh copy of the routed database by flow/eco_apply.tcl.
+report_stage 5_eco_plan

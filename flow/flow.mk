@@ -21,13 +21,14 @@ export CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_MASTER MACRO_ORIENTATIONS MACRO_
 export TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL SUPPLY_PIN_LAYER
 export PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_CHAINS SCAN_BALANCE_PCT MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export CLOCK_GATE_SINKS MIN_CLOCK_LAYER CLOCK_WIRE_LAYER CTS_BUFFER_SIZES CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export MACRO_CLOCK_LEAD_PS MACRO_TAP_BUFFER_SIZE MACRO_TAP_BUFFER_PS MACRO_TAP_RADIUS MACRO_TAP_DIRECT MACRO_TAP_TRIALS MACRO_CLOCK_TOLERANCE_PS MACRO_HALO SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PCT HOLD_SWAP_SETUP_PS SLEW_MARGIN_PCT FLOP_SWAP_HOLD_PS MAX_FANOUT
+export MACRO_CLOCK_LEAD_PS MACRO_TAP_BUFFER_SIZE MACRO_TAP_BUFFER_PS MACRO_TAP_RADIUS MACRO_TAP_DIRECT MACRO_TAP_TRIALS MACRO_CLOCK_TOLERANCE_PS MACRO_HALO SETUP_MARGIN_PS HOLD_MARGIN_PS HOLD_BUFFER_PCT HOLD_SWAP_SETUP_PS SLEW_MARGIN_PCT FLOP_SWAP_HOLD_PS ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFER ECO_SLEW_BUFFER ECO_CELL_CLEARANCE_UM MAX_FANOUT
 export ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS
 
 PINNED := taskset -c $(FLOW_CPUS)
 OPENROAD := $(PINNED) openroad -exit -no_splash -threads $(FLOW_THREADS)
 ROUTE_CPUS ?= 0-11
 ROUTE_OPENROAD := taskset -c $(ROUTE_CPUS) openroad -exit -no_splash -threads $(ROUTE_THREADS)
+ROUTE_PYTHON := taskset -c $(ROUTE_CPUS) openroad -python -exit
 # OpenROAD reads a stage's main script line by line as it runs, so each stage runs a copy of
 # it, and the script may be edited meanwhile.
 stage_script = $(shell mkdir -p $(FLOW_OUT)/scripts && cp $(1) $(FLOW_OUT)/scripts/ && echo $(FLOW_OUT)/scripts/$(notdir $(1)))
@@ -60,8 +61,11 @@ grt_files := $(FLOW_OUT)/3_cts.odb flow/route_global.tcl $(OPENROAD_COMMON)
 grt_settings := $(repair_settings) ROUTING_ADJUSTMENTS SLEW_MARGIN_PCT MAX_FANOUT
 route_files := $(FLOW_OUT)/4_grt.odb flow/route_detail.tcl $(OPENROAD_COMMON)
 route_settings := ROUTE_THREADS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER DETAILED_ROUTE_ITERATIONS VT_ORDER
-eco_files := $(FLOW_OUT)/5_route.odb flow/eco.tcl flow/eco_apply.tcl $(OPENROAD_COMMON)
-eco_settings := VT_ORDER DONT_USE_CELLS HOLD_SWAP_SETUP_PS FLOP_SWAP_HOLD_PS
+eco_files := $(FLOW_OUT)/5_route.odb flow/eco.tcl flow/eco_apply.tcl flow/eco_route.py flow/wire_shapes.py \
+  $(OPENROAD_COMMON)
+eco_settings := VT_ORDER DONT_USE_CELLS HOLD_SWAP_SETUP_PS FLOP_SWAP_HOLD_PS ECO_HOLD_MARGIN_PS ECO_HOLD_BUFFER \
+  ECO_SLEW_BUFFER ECO_CELL_CLEARANCE_UM MAX_FANOUT ROUTE_THREADS MIN_CLOCK_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_ADJUSTMENTS \
+  DETAILED_ROUTE_ITERATIONS
 final_files := $(FLOW_OUT)/5_eco.odb flow/finish.tcl $(OPENROAD_COMMON)
 final_settings := VT_ORDER
 gds_files := $(FLOW_OUT)/6_final.odb flow/platform.tcl flow/gds.sh
@@ -146,6 +150,9 @@ $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.hash
 $(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.hash
 	$(OPENROAD) $(call stage_script,flow/eco.tcl) > $(LOGS)/5_eco.log 2>&1 || { tail -30 $(LOGS)/5_eco.log; exit 1; }
 	$(OPENROAD) $(call stage_script,flow/eco_apply.tcl) > $(LOGS)/5_eco_apply.log 2>&1 || { tail -30 $(LOGS)/5_eco_apply.log; exit 1; }
+	rm -f $@ $(FLOW_OUT)/reports/5_eco.txt
+	$(ROUTE_PYTHON) $(call stage_script,flow/eco_route.py) > $(LOGS)/5_eco_route.log 2>&1 || { tail -30 $(LOGS)/5_eco_route.log; exit 1; }
+	@test -s $@ -a -s $(FLOW_OUT)/reports/5_eco.txt || { tail -30 $(LOGS)/5_eco_route.log; echo "5_eco_route ended without its database and report"; exit 1; }
 
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/final.hash
 	$(OPENROAD) $(call stage_script,flow/finish.tcl) > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }

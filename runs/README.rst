@@ -119,6 +119,15 @@ uncertainty in.
      - 
      - drc and lvs pass
      - 23,763 (57.8%)
+   * - `eco-buffers-1 <eco-buffers-1.rst>`_
+     - clean-1 routed, ECO of this commit
+     - ECO with swaps, 21 buffers and a detailed route of 91 nets, extracted
+     - +1.6
+     - 0
+     - +5.1
+     - 
+     - 0 router violations after 4 iterations; not signed off
+     - 23,765 (58%)
    * - fanout-1 (no record)
      - clean-1's scan database, flow with MAX_FANOUT 24
      - detailed placement, clock tree, global route with repair

@@ -17,7 +17,8 @@ STAGES = [
     ("4_grt_setup", "global route, after slew and setup repair"),
     ("4_grt", "global route, after hold repair"),
     ("5_route", "detailed route, extracted"),
-    ("5_eco", "ECO by flavour swaps, extracted"),
+    ("5_eco_plan", "ECO plan: swaps and buffers on the routed parasitics, new nets without wires"),
+    ("5_eco", "ECO, swaps and buffers routed, extracted"),
     ("6_final", "fill, extracted (cells include the fill cells)"),
 ]
 

@@ -93,19 +93,24 @@ cannot meet the throughput target, so the design stays at 8 lanes
   after the mean arrival that the port budget counts from. Each path has a
   hold buffer from global route and RVT input buffers after the ECO; the
   rest needs a longer delay, that is routing. The port registers are not
-  yet placed on the tree near the mean arrival, as the plan asks.
+  yet placed on the tree near the mean arrival, as the plan asks. The ECO's
+  hold buffers bring both to +14.8 and +40.9 ps in the flow's extracted
+  timing (run eco-buffers-1), which has not been signed off.
 - Slew, 12 pins at TT and 22 at FF (signoff-2), the loads of net6081: one
   BUFx10 SLVT repair buffer with 72 loads along 40 um of bank 2's pin edge,
   in the bank's write-phase mask over its 256 read-data bits. Its own output
   slew is 58 ps, and no flavour swap is left. The fanout cap of 24 that the
-  flow now applies is meant to cure it, and has not been routed.
+  flow now applies is meant to cure it, and has not been routed. The ECO now
+  splits the net behind three buffers, and no pin is over the limit at SS
+  or FF in the flow (run eco-buffers-1); not yet signed off.
 - After detailed routing, setup read -57.6 ps on the averager's sum
   read-out paths (RVT cells on long wires, behind a read-bank select of
   fanout 69 and 80), against +3.2 ps at global route; the ECO's swaps
   closed it. The global-route estimate is optimistic on such nets.
-- The ECO works by flavour swaps only. An ECO with buffers and an
-  incremental detailed route laid every net again and was stopped, so
-  misses that need a buffer go back to the stages before routing.
+- The ECO inserts hold and slew buffers and routes only the nets that they
+  touch, with every other wire held (run eco-buffers-1: 91 nets routed,
+  88,877 of 88,941 wires unchanged, 38 minutes at 3 threads). Fill, GDS and
+  sign-off have not been run on its result.
 - The stage reports count fill cells among the cells once fill is placed
   (`reports/6_final.txt`); the floorplan check and sign-off leave them out.
 - Three mutants survive: two in the window's `s_axis_tready` logic (a room
@@ -135,7 +140,7 @@ cannot meet the throughput target, so the design stays at 8 lanes
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists the files |
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps, hand-off views), Python on OpenDB for scan |
+| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers, hand-off views), Python on OpenDB for scan and the ECO's detailed route |
 | `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, layout picture, sign-off run summary |
 | `signoff/` | sign-off configuration, the specification's limits, and `pending` (open sign-off items) |
 | `runs/` | table of runs and their records |
