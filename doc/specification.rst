@@ -821,17 +821,34 @@ drive its inputs. The tree builder can leave a lone register on a trunk net,
 beside the next level's buffers and far from the net's driver, where the
 clock's slew is the trunk's; each such register gets a buffer of its own
 midway between the driver and the register (``reports/3_trunk_registers.txt``).
-The port delays are set again on the built tree, so that
-every budget counts from the registers' mean clock arrival, and setup is
-repaired at the slow corner. After global routing, slew is repaired with a
-margin of 20% (``SLEW_MARGIN_PCT``), since the extracted wires come out
-slower than the global-route estimate, and hold at the fast corner with a
-margin of 14 ps (``HOLD_MARGIN_PS``). Electrical repair at placement and
-after global routing also splits every data net of more than 24 loads
-(``MAX_FANOUT``). Without that cap, a bank's write-phase mask over its 256
-read-data bits was served by buffers of about 70 loads strung along the
-macro's pin edge, and after routing their far loads were 20 ps over the slew
-limit at the fast corner.
+The port delays count from the register nearest the mean clock arrival, and
+that register shares only the first few buffers of the tree with a port
+register, so the 5% derates on the two clock paths take about 18 ps of an
+input's hold at the fast corner. The flow therefore finds the clock gate or
+register above every port register (the west input registers, the east
+output registers and the two ready registers) and hangs one that the builder
+left later than 10 ps ahead of the mean (``PORT_CLOCK_LEAD_PS``) on an
+earlier ungated net, directly or through a buffer of its own, trying the
+best candidates on the real tree (``reports/3_port_clock.txt``).
+
+The port delays are then set again on the built tree, so that every budget
+counts from the registers' mean clock arrival, and setup is repaired at the
+slow corner. After global routing, slew is repaired with a margin of 20%
+(``SLEW_MARGIN_PCT``), since the extracted wires come out slower than the
+global-route estimate, and hold at the fast corner with a margin of 14 ps
+(``HOLD_MARGIN_PS``), 24 ps on the sample inputs (``INPUT_HOLD_MARGIN_PS``).
+The global-route estimate takes 0.183 fF/um on M5 and 0.249 fF/um on M6,
+the 90th percentile of the long nets of an earlier routed run, because long
+wires in packed bundles there extract well above the platform's average
+through coupling; with the average, the averager's read-out read 103 ps
+better than routed. Electrical repair at placement and in the tree stage
+also splits every data net of more than 24 loads (``MAX_FANOUT``). Without
+that cap, a bank's write-phase mask over its 256 read-data bits was served
+by buffers of about 70 loads strung along the macro's pin edge, and after
+routing their far loads were 20 ps over the slew limit at the fast corner.
+Applied for the first time at global route, the cap split 68 nets on
+critical paths there and cost 113 ps of setup, so it is left out of that
+stage.
 
 Routing
 ~~~~~~~

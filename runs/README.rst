@@ -137,3 +137,12 @@ uncertainty in.
      - 0
      - not routed
      - 23,835 (58%)
+   * - `closure-1 <closure-1.rst>`_
+     - flow of f54dcac with the ECO of aa471b0; synthesis to scan taken from clean-1
+     - detailed placement to GDS, ``signoff run --only slack,clocks,electrical`` (signoff-3), own checks
+     - +0.2 after the ECO (-16.5 routed, -19.8 at global route)
+     - 0
+     - +4.6 after the ECO (+4.3 routed; 3,094 hold buffers)
+     - 0
+     - 0 router violations after 7 iterations, 0 after the ECO's route
+     - 23,865 (58%)

@@ -12,45 +12,47 @@ sums of timing error and equalized sample over a repeating pattern of up to
 The block is hardened flat on ASAP7 at 1.0 GHz and placed four times on the
 chip.
 
-![Routed design, run clean-1](runs/routed-clean-1.png)
+![Routed design, run closure-1](runs/routed-closure-1.png)
 
-The routed design of run clean-1 (cells only; fill and wires are not drawn):
-the four macros (dark grey) stand in a row on the north edge, with the
-averager's registers (dark red) in the two channels and under the row.
+The routed design of run closure-1 (cells only; fill and wires are not
+drawn): the four macros (dark grey) stand in a row on the north edge, with
+the averager's registers (dark red) in the two channels and under the row.
 Flip-flops are coloured by unit: window orange, resampler yellow, CTLE green,
 FFE light blue, DFE vermilion, LMS pink, timing loop blue, output purple,
 registers and APB black. Other cells are light grey.
 
 ## Status
 
-Not signed off. `make signoff` has been run from an empty build folder
-(run clean-1, `runs/clean-1.rst`): every stage from synthesis to GDS, the
-hand-off views, the whole sign-off in both modes at SS, TT and FF (run
-signoff-2, `runs/signoff-2.rst`) and the project's own checks. The routed
-result is the one a clean checkout of commit 17d882f gives; the run was
-restarted twice as the flow changed, and make's content stamps kept the
-stages whose inputs had not changed.
+Not signed off. The last whole sign-off is run signoff-2 on clean-1, the
+only run so far of `make signoff` from an empty build folder
+(`runs/clean-1.rst`, `runs/signoff-2.rst`). It passed 24 checks and left
+hold at FF (-1.9 ps at two `s_axis_tdata` inputs) and slew at TT and FF (the
+loads of one 72-load net) open.
 
-Sign-off passes 24 checks. Two are open, each item on `signoff/pending`:
-hold at FF misses by 1.9 ps at two `s_axis_tdata` inputs, and 12 (TT) and
-22 (FF) load pins of one 72-load net are over the 320 ps slew limit. Setup,
-the clock checks, DRC, LVS, routing, IR drop and power pass. Signoff-2 ran
-with the pending list of the previous run, whose stale rows made its last
-line read SIGNOFF FAIL; with the list renewed, `signoff run --only
-slack,clocks,electrical` on the same database reads OPEN for hold and slew
-and PASS for the clocks.
-The RTL is frozen (commit 213cd4d) and the outline is fixed from 54% starting
-utilization.
+Run closure-1 (`runs/closure-1.rst`) routed the flow of commit f54dcac with
+the ECO stage of commit aa471b0: port clock gates hung ahead of the mean
+arrival, 10 ps more hold margin on the sample inputs, the fanout cap at
+placement and in the tree stage only, coupling-aware M5 and M6 capacitance at
+global route, and an ECO that adds buffers and routes only their nets. Its
+first four stages came from clean-1's build folder with matching stamps, so
+it is not a clean run. `signoff run --only slack,clocks,electrical` on its
+final database (run signoff-3) passes every setup, hold and slew item at
+SS, TT and FF in both modes: setup +0.2 ps at SS, hold +4.6 ps at FF (the
+sample inputs +13.1 ps, against -1.9 ps in signoff-2), no pin over its slew
+limit. Its clocks check fails at one clock pin, `loop_phase[4]_reg` at 66.2 ps
+of slew at TT against 60 ps, a register far out on a leaf net, which now
+stands on `signoff/pending`. Its other failures are the three pending rows of
+signoff-2, under which nothing fails any more, so they were removed. The
+project's own checks pass on closure-1's final design. Routed setup came out
+3.3 ps better than global route (clean-1: 60.8 ps worse).
 
-Since clean-1 the flow caps data fanout at 24 in electrical repair at
-placement and global route (`MAX_FANOUT`), the fix for the slew item. That
-change has been run to global route only (run fanout-1): the fanout repair
-there took the worst setup path from -28.5 to -142 ps before setup repair
-(clean-1: -55 ps), and setup repair brought it back to -1.6 ps at one
-endpoint (the loop carry into the window's ready register), with hold at
-+1.5 ps after 2,843 hold buffers and 89,526 cells (clean-1: +3.2 ps,
-+2.3 ps, 88,148). It has not been routed. Detailed routing takes about two and a
-half hours at 12 threads, and a whole `make signoff` about four hours.
+What is left for sign-off is a `make signoff` from an empty build folder of
+the current commit, beside the specification's limits so that the lock check
+compares; it takes about five hours. Closure-1 gives no figure for the
+other 24 checks of the whole sign-off (DRC, LVS, IR, power, bench, and the
+rest), which were last run in signoff-2. The RTL is frozen (commit 213cd4d)
+and the outline is fixed from 54% starting utilization; the die area
+(42,966 um2) is now one of the locked limits (at most 42,970 um2).
 
 Figures below come from the runs and commits named in the last column. Run
 records are in `runs/`.
@@ -65,21 +67,21 @@ records are in `runs/`.
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | signoff-2 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors proved to change no reachable state (`make mutant-proof`) | signoff-2, 17d882f |
 | Equivalence, RTL match, structure, crossings | pass | pass | signoff-2 |
-| Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | clean-1 final, `make own-checks` |
-| Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (505 to 522 flops, and 97) | clean-1 final, `make own-checks` |
-| Outline | 1.6:1, 54% starting utilization | 256.554 x 160.38 um core (1.600:1, 54.0%), die 42,966 um2 | synthesis at 213cd4d |
-| Utilization | 54% at the start | 57.8% routed (cells, taps and macros, fill not counted) | signoff-2 |
-| SLVT share | at most 35% of cells | 19.2% of 88,148 cells | clean-1 final, `scripts/check_floorplan.py` |
-| Setup at 1.0 GHz, SS, extracted | no negative slack | +1.6 ps (-57.6 ps before the ECO) | signoff-2 (clean-1 5_route) |
-| Hold, FF, extracted, both modes | no negative slack | -1.9 ps at 2 endpoints, -3.1 ps in all (-5.2 ps before the ECO) | signoff-2 (clean-1 5_route) |
-| Slew | Liberty's 320 ps | none over at SS; 12 pins at TT (worst 323.2 ps) and 22 at FF (worst 343.4 ps), all on one net | signoff-2 |
-| Clock slew at the registers | at most 60 ps | 53.9 ps; clock skew 58.9 ps, port-register skew 32.6 ps | signoff-2 |
-| Global-route overflow | none | 0 | clean-1 |
-| Detailed route | no violation | 0 after 5 iterations; sign-off routing check passes | clean-1, signoff-2 |
+| Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | closure-1 final, `make own-checks` |
+| Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (505 to 522 flops, and 97) | closure-1 final, `make own-checks` |
+| Outline | 1.6:1, 54% starting utilization; die at most 42,970 um2 | 256.554 x 160.38 um core (1.600:1, 54.0%), die 42,966 um2 | synthesis at 213cd4d |
+| Utilization | 54% at the start | 58.0% routed (cells, taps and macros, fill not counted) | closure-1 final, `scripts/check_floorplan.py` |
+| SLVT share | at most 35% of cells | 19.2% of 89,855 cells | closure-1 final, `scripts/check_floorplan.py` |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | +0.2 ps (-16.5 ps before the ECO); signoff-2 on clean-1: +1.6 ps | signoff-3 (closure-1, f54dcac with the ECO of aa471b0) |
+| Hold, FF, extracted, both modes | no negative slack | +4.6 ps, the sample inputs +13.1 ps (+4.3 ps before the ECO); signoff-2 on clean-1: -1.9 ps | signoff-3 (closure-1) |
+| Slew | Liberty's 320 ps | none over at SS, TT or FF (worst 301.0 ps at SS, 226.5 ps at FF); signoff-2 on clean-1: 22 pins over at FF | signoff-3 (closure-1) |
+| Clock slew at the registers | at most 60 ps | 66.2 ps at TT, one pin over (`loop_phase[4]_reg`); clock skew 65.6 ps, port-register skew 36.9 ps (limit 50); signoff-2 on clean-1: 53.9, 58.9 and 32.6 ps | signoff-3 (closure-1) |
+| Global-route overflow | none | 0 | clean-1, closure-1 |
+| Detailed route | no violation | 0 after 7 iterations, and 0 after the ECO's route of its own nets; sign-off routing check passes in signoff-2 | closure-1, signoff-2 |
 | DRC and LVS | no class of error beyond a stock block's | pass | signoff-2 |
 | Static IR drop | at most 2% per rail | 1.10% (7.7 mV), fed over the M9 supply pins | signoff-2 |
 | Power (workload, 1.0 GHz) | reported | 49.6 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.2 mW clock, 0.86 mW leakage (TT) | signoff-2 |
-| Sign-off | SIGNOFF PASS | 24 checks pass, 2 open (slack: hold; electrical: slew), clocks pass with the renewed list; 7 not applicable (record: figures written to `runs/signoff.csv`, not compared) | signoff-2 and the `--only` run |
+| Sign-off | SIGNOFF PASS | not signed off. signoff-3 (slack, clocks, electrical on closure-1): slack and electrical pass every item, clocks fail at one pin; signoff-2 (whole sign-off on clean-1): 24 checks pass | signoff-3, signoff-2 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 requirements' estimate of 50,000. Six lanes would be nearer that estimate but
@@ -88,29 +90,35 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 ## Open items
 
-- Hold, -1.9 ps at FF in both modes (signoff-2): `s_axis_tdata[11]` and
-  `[7]` into the window's beat registers, which the tree clocks about 26 ps
-  after the mean arrival that the port budget counts from. Each path has a
-  hold buffer from global route and RVT input buffers after the ECO; the
-  rest needs a longer delay, that is routing. The port registers are not
-  yet placed on the tree near the mean arrival, as the plan asks. The ECO's
-  hold buffers bring both to +14.8 and +40.9 ps in the flow's extracted
-  timing (run eco-buffers-1), which has not been signed off.
-- Slew, 12 pins at TT and 22 at FF (signoff-2), the loads of net6081: one
-  BUFx10 SLVT repair buffer with 72 loads along 40 um of bank 2's pin edge,
-  in the bank's write-phase mask over its 256 read-data bits. Its own output
-  slew is 58 ps, and no flavour swap is left. The fanout cap of 24 that the
-  flow now applies is meant to cure it, and has not been routed. The ECO now
-  splits the net behind three buffers, and no pin is over the limit at SS
-  or FF in the flow (run eco-buffers-1); not yet signed off.
-- After detailed routing, setup read -57.6 ps on the averager's sum
-  read-out paths (RVT cells on long wires, behind a read-bank select of
-  fanout 69 and 80), against +3.2 ps at global route; the ECO's swaps
-  closed it. The global-route estimate is optimistic on such nets.
-- The ECO inserts hold and slew buffers and routes only the nets that they
-  touch, with every other wire held (run eco-buffers-1: 91 nets routed,
-  88,877 of 88,941 wires unchanged, 38 minutes at 3 threads). Fill, GDS and
-  sign-off have not been run on its result.
+- The block is not signed off, and release 1.0 has not been made. The next
+  step is `make signoff` from an empty build folder at the current commit,
+  beside the specification's limits, then `signoff run --release` on it.
+  Closure-1's figures come from a run whose first four stages were reused
+  and whose sign-off (signoff-3) covered slack, clocks and electrical only.
+- Clock slew at TT, 66.2 ps at `loop_phase[4]_reg` against 60 ps
+  (signoff-3, on `signoff/pending`). The register hangs on a leaf net of the
+  timing loop's gated clock about 100 um from the net's driver, clustered
+  with eight resampler registers on the far side. The tree stage gives a
+  register left on a trunk net a buffer of its own, but not one far out on a
+  leaf net.
+- Hold repair at global route works on placement parasitics and put a hold
+  buffer at the output of each bank's write-phase register, ahead of the
+  whole mask tree. On global-route parasitics that path has 41 ps less setup
+  slack than the repair saw, so setup fell from -6.1 to -19.8 ps at global
+  route, routed at -16.5 ps, and the ECO's three flavour swaps left +0.2 ps
+  at SS (closure-1). The next run gives the hold repair a setup margin that
+  covers the difference.
+- Three of the window's five port-gate copies reach only the mean arrival
+  (-1.1 to +0.8 ps) instead of 10 ps ahead of it, because no ungated net
+  within 60 um arrives early enough through a tap buffer. The sample inputs
+  still have +13.1 ps of hold at FF (signoff-3). Two copies hang directly on
+  a trunk net of the tree.
+- After global route, 40 nets have more loads than the fanout cap of 24 (at
+  most 47, `reports/4_grt_fanout.txt`), placement repair buffers whose loads
+  grew when setup repair removed buffers. None is over its slew limit.
+- The hand-off views and the integration notes were made from clean-1's
+  final database, and their figures name that run. They are to be renewed
+  from the release run.
 - The stage reports count fill cells among the cells once fill is placed
   (`reports/6_final.txt`); the floorplan check and sign-off leave them out.
 - Three mutants survive, and `make mutant-proof` shows that none of them
