@@ -811,7 +811,13 @@ gate that serves registers spread over a large area would sit near the root,
 about 200 ps ahead of its registers, and its enable would lose that much of
 the cycle. Before the tree is built the flow therefore splits each gate into
 copies that serve at most 32 registers each, placed at the middle of their
-group. The copies share the gate's clock, enable and test enable.
+group. The copies share the gate's clock, enable and test enable. A group is
+halved along its longer side at the widest gap between neighbouring
+registers within 40 to 60% of the group. A cut at the median kept two of the
+timing loop's phase registers with the resampler's registers 100 um away,
+and the leaf net to one of them missed the clock slew limit at TT
+(``reports/3_clock_leaves.txt`` lists the registers farthest from their clock
+driver).
 
 The tree is built from LVT buffers (BUFx4 to BUFx16f) with clock wires from
 M4 up and estimated on M5. The macros leave the tree while it is built. Each
@@ -837,6 +843,10 @@ slow corner. After global routing, slew is repaired with a margin of 20%
 (``SLEW_MARGIN_PCT``), since the extracted wires come out slower than the
 global-route estimate, and hold at the fast corner with a margin of 14 ps
 (``HOLD_MARGIN_PS``), 24 ps on the sample inputs (``INPUT_HOLD_MARGIN_PS``).
+Hold is repaired on placement parasitics, which rated one write-phase path
+41 ps better in setup than global route, so a hold buffer goes only where
+its path keeps 40 ps of setup slack (``HOLD_SETUP_MARGIN_PS``), and the ECO
+repairs the rest on the extracted layout.
 The global-route estimate takes 0.183 fF/um on M5 and 0.249 fF/um on M6,
 the 90th percentile of the long nets of an earlier routed run, because long
 wires in packed bundles there extract well above the platform's average

@@ -64,6 +64,10 @@ SETUP_MARGIN_PS = 10
 # timing, so the margin is 14.
 HOLD_MARGIN_PS = 14
 INPUT_HOLD_MARGIN_PS = 10
+# A hold buffer goes in only where setup keeps this much slack on placement parasitics, which
+# rated bank 2's write-phase path 41 ps better than global route on closure-1; hold that it
+# leaves goes to the ECO, on the extracted layout.
+HOLD_SETUP_MARGIN_PS = 40
 # Electrical repair at placement and in the tree stage splits every data net of more loads
 MAX_FANOUT = 24
 # Slew is repaired on global-route parasitics, which read lower than the extracted wires: at

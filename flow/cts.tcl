@@ -33,18 +33,34 @@ foreach inst [$block getInsts] {
 # therefore cloned so that every copy drives one compact group of registers, and the tree
 # below each copy stays one buffer deep. The copies share the gate's clock, enable and test
 # enable.
+# Each group is halved along its wider side, at the widest gap between neighbouring
+# registers between 40 and 60% of the group. A cut at the median itself
+# put one of the timing loop's phase registers into the resampler's group, 100 um from the
+# rest, and its leaf net missed the clock slew limit at the typical corner (closure-1).
 proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+  set count [llength $sinks]
+  if {$count <= $limit} {
     return [list $sinks]
   }
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_sinks [lrange $sorted $half end] $limit]]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {$count / 2}]
+  set first [expr {max(1, int(ceil(0.4 * $count)))}]
+  set last [expr {min($count - 1, int(floor(0.6 * $count)))}]
+  set cut $half
+  set widest -1
+  for {set index $first} {$index <= $last} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest || ($gap == $widest && abs($index - $half) < abs($cut - $half))} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_sinks [lrange $sorted $cut end] $limit]]
 }
 
 set gate_limit $::env(CLOCK_GATE_SINKS)
@@ -505,6 +521,34 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# leaf spans
+# The clock sinks farthest from the buffer or gate that drives them, for the slew at the
+# far end of a leaf net.
+set spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getAvgXY] found x y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    lappend spans [list [expr {double(abs($sink_x - $x) + abs($sink_y - $y)) / $dbu}] \
+      [[$iterm getInst] getName] [$net getName] [llength [$net getITerms]]]
+  }
+}
+set file [open $reports/3_clock_leaves.txt w]
+puts $file "registers farthest from their clock driver: distance (um), register, net, pins on the net"
+foreach span [lrange [lsort -real -decreasing -index 0 $spans] 0 19] {
+  puts $file [format "%7.1f  %s  %s  %d" {*}$span]
+}
+close $file
 
 report_stage 3_cts
 write_db $out/3_cts.odb

@@ -57,7 +57,8 @@ estimate_parasitics -placement
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -min -$::env(INPUT_HOLD_MARGIN_PS) \
   [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(HOLD_SETUP_MARGIN_PS) \
+  -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/4_congestion_repair_hold.rpt
 check_placement -verbose

@@ -146,3 +146,12 @@ uncertainty in.
      - 0
      - 0 router violations after 7 iterations, 0 after the ECO's route
      - 23,865 (58%)
+   * - `split-1 <split-1.rst>`_
+     - flow of this record's commit; placement taken from closure-1
+     - clock tree and global route with repair
+     - +2.0 at global route (+9.7 after the tree)
+     - 0
+     - +3.6 (3,338 hold buffers)
+     - 0
+     - not routed
+     - 23,884 (58%)
