@@ -2,11 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before any design work, and a
-second time later by reading the plan alone. The reviewers worked concrete
-cases through it and reported only faults they could show. Each row gives the
-failing case, its severity, the fix that the specification now carries, and
-the test or run that covers it. Test names are the testbench runs
-(``+test=NAME``) and the reference model's unit tests.
+second time later from the plan alone. The reviewers worked concrete cases
+through it and reported only faults they could show. The fixes below are now
+part of the specification. Tests are named by their testbench run
+(``+test=NAME``) or as unit tests of the reference model.
 
 First review
 ------------
@@ -23,7 +22,7 @@ First review
    * - R1
      - ``advance`` needed a whole group in the window, so after the beat with
        ``s_axis_tlast`` about 96 symbols stayed in the pipeline. The last
-       group never left, the averager never went idle and every sum read
+       group never left, the averager did not go idle and all sum reads
        failed. A partial last group could not say which lanes were real.
      - high
      - After the last beat the window pads zeros and drain groups flush the
@@ -38,9 +37,9 @@ First review
        4 and read word 0 in one cycle. Every word count of 2 modulo 4 fails.
      - high
      - One read-modify-write unit per macro behind a two-word queue, read in
-       one cycle and write in the next. The plan's forwarding from a queued
-       write was left out, because words pass each queue in order and a word
-       returns only after four others, so the path could never be used.
+       one cycle and write in the next. The forwarding from a queued write
+       in the plan was left out. Words pass each queue in order and a word
+       returns only after four others, which leaves the path unused.
      - ``patterns`` (N = 32, 33, 40, 47, 48, 62, 127, 8,176, 8,191 with
        bubbles and backpressure)
    * - R3
@@ -53,14 +52,14 @@ First review
      - One word per cycle and a stall at each wrap limit short patterns to
        ``N / ceil(N/8)`` symbols per cycle (6.6 at N = 33).
      - medium
-     - The averager takes two words in one cycle and never lowers
+     - The averager takes two words in one cycle and does not lower
        ``advance``.
      - ``short_pattern`` (throughput at N = 33 and 127)
    * - R5
      - The CDR loop latency left out the interpolator's and the FFE's
        look-ahead and counted a separate port register, reaching 17 cycles.
      - high
-     - The port register is the window's newest slot, the CTLE and the
+     - The port register is the newest slot of the window. The CTLE and the
        detector with its lane sum are single stages, and the FFE result
        reaches the slicers in its own cycle. The specification derives 13 to
        15 cycles.
@@ -104,10 +103,10 @@ First review
        1,064 macro inputs at the fast corner.
      - medium
      - The macros are clocked about 50 ps ahead of their channel registers.
-     - Run clean-1: the macros are clocked 44 to 53 ps ahead of their
-       channel registers (``reports/3_macro_clock.txt``), the whole block
-       took 2,825 hold buffers, and sign-off run signoff-2 found no hold
-       miss at any macro input at FF
+     - In run clean-1 the macros are clocked 44 to 53 ps ahead of their
+       channel registers (``reports/3_macro_clock.txt``) and the whole block
+       took 2,825 hold buffers. Sign-off run signoff-2 found no hold miss at
+       any macro input at FF.
    * - R11
      - The port budgets left out the driver, setup and clock-to-output, and a
        full-adder chain cannot fit an 8-level tree in one cycle.
@@ -143,8 +142,8 @@ Second review
        record is taken in the cycle after the last beat, before
        ``s_axis_tready`` can fall, and the drain pads it with zeros.
      - high
-     - That beat is held as beat 0 of the next record and never seen by the
-       current one, and ``s_axis_tready`` stays low until the drain ends.
+     - That beat is held back from the current record as beat 0 of the next
+       one, and ``s_axis_tready`` stays low until the drain ends.
      - ``record_end`` (records sent back to back)
    * - S3
      - A core reset shorter than a ``pclk`` period is never captured by the
@@ -175,8 +174,8 @@ Second review
 Found during implementation
 ---------------------------
 
-These faults were shown by the implementation runs rather than by a review.
-Each row names the run that showed it.
+These faults came out of the implementation runs rather than a review. Each
+row names the run that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +202,7 @@ Each row names the run that showed it.
        loses that part of the cycle. The averager's arm command came through
        the whole APB address decode and missed the gate's setup by 95 ps.
      - high
-     - The flow splits every gate into copies that each serve one compact
+     - The flow splits each gate into copies that each serve one compact
        group of registers (at most 32), and the arm command is registered
        before it reaches the averager.
      - clock-tree stage timing, gating checks at the slow corner
@@ -214,8 +213,8 @@ Each row names the run that showed it.
        notice and took an unknown request toggle as seen. The gate-level
        four-state run showed ``apb_pready`` unknown from 83 ns on.
      - high
-     - Power-up rule: both resets asserted together, and ``core_rst_n`` held
-       until ``presetn`` has been low for four ``pclk`` cycles. Later resets
-       of either domain alone keep the four-cycle minimum.
+     - At power-up both resets are asserted together, and ``core_rst_n`` is
+       held until ``presetn`` has been low for four ``pclk`` cycles. Later
+       resets of either domain alone keep the four-cycle minimum.
      - four-state simulation of the final netlist (power-up sequence), bench
        run ``core_reset``

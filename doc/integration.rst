@@ -5,16 +5,14 @@ The ``eja`` block is one equalized jitter analyzer, hardened flat on ASAP7 at
 1.0 GHz and placed four times on the acquisition ASIC, once for each scope
 channel. It takes samples from the capture memory controller on its west
 edge, sends decisions and timing errors to the histogram block on its east
-edge, and has APB, scan, clocks and resets on its south edge. These notes
-give the engineer who places the block what the parent must provide and
-what the block's views state.
+edge, and has APB, scan, clocks and resets on its south edge.
 
-Every figure comes from run clean-1. Figures marked signoff-2 are from its
+All figures come from run clean-1. Figures marked signoff-2 are from its
 sign-off run (run records Clean run 1 and Sign-off 2: clean run 1). The
 others were measured on the hand-off views that ``make views`` wrote from
 clean-1's final database, or in OpenROAD sessions on that database with the
 views' SPEF. The block is not signed off. Two sign-off items are open in
-signoff-2: hold at FF misses by 1.9 ps at ``s_axis_tdata[11]`` and by 1.3 ps
+signoff-2. Hold at FF misses by 1.9 ps at ``s_axis_tdata[11]`` and by 1.3 ps
 at ``s_axis_tdata[7]`` (see Clocks and port budgets), and 22 load pins of one
 internal net are over the 320 ps slew limit at FF (12 at TT).
 
@@ -63,17 +61,17 @@ pin sides and the macro row as below. The pins keep their layers.
 
 Because the sample input and the result output face opposite sides, the
 orientation of each copy follows from where its capture controller and its
-histogram block stand: MY or R180 serve a copy whose controller is on its east
-side. MX and R180 put the APB and scan pins on the north edge, so a copy in MX
-placed under one in R0 faces it with those pins, and the two can share one
-channel for APB and scan. Mirroring also reverses the order of the supply
+histogram block stand. MY or R180 serve a copy whose controller is on its
+east side. MX and R180 put the APB and scan pins on the north edge. A copy in
+MX placed under one in R0 then faces it with those pins, and the two can share
+one channel for APB and scan. Mirroring also reverses the order of the supply
 straps in each pair (see Power).
 
 Pins
 ----
 
-Every signal pin is 0.024 um by 0.3 um and lies on the die edge. Pin
-positions below are in R0.
+All signal pins are 0.024 um by 0.3 um and lie on the die edge. Pin
+positions below are given in R0.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +108,8 @@ Keep-outs and routing blockages
 The abstract covers the whole block with obstructions on M1 to M9 and on the
 threshold-voltage implant layers, so the parent routes nothing over the
 block. Signals reach the pins from outside the edge on the pin's layer, M4 on
-the west and east edges and M5 on the south edge. The block's own signals
-use M2 to M7 and its clocks M4 to M7. M8 and M9 carry only its power meshes.
+the west and east edges and M5 on the south edge. Inside the block, signals
+use M2 to M7 and clocks M4 to M7, and M8 and M9 carry only the power meshes.
 Parent cells may stand next to the die edge, because the block's cells keep
 the 2.16 um core margin. No parent has yet been built around the block, so
 the parent's DRC across the edge has not been checked.
@@ -119,29 +117,29 @@ the parent's DRC across the edge has not been checked.
 Power
 -----
 
-The block has one supply, VDD with VSS, and its supply pins are its own M9
-straps: 12 for VDD and 12 for VSS, each 1.6 um wide, running south to north
-from y = 2.15 um to 162.55 um at a pitch of 21.6 um. In R0 the VSS straps
+The block has one supply, VDD with VSS. Its supply pins are its M9 straps,
+12 for VDD and 12 for VSS, each 1.6 um wide and running south to north from
+y = 2.15 um to 162.55 um at a pitch of 21.6 um. In R0 the VSS straps
 start at x = 4.36 um and the VDD straps at x = 6.36 um (left edges), so each
 pair has VSS to the west. In MY and R180 the pair is reversed, with VDD
 straps at x = 15.31 um and VSS straps at x = 17.31 um plus multiples of
 21.6 um. Inside, M1 and M2 rails join M5, M6 and M7 straps and M8 and M9
 meshes, and the macros are picked up by M5 straps over their M4 supply bars.
 
-The parent must bring VDD and VSS to every one of the 24 straps along their
-length. Since the abstract covers M9 over the block, the parent's grid comes
-from the layer above (Pad, through V9) across each copy, or lands its own M9
-exactly on the straps. The sign-off fed the block over the whole of its M9
-straps.
+The parent must bring VDD and VSS to all 24 straps along their length. Because
+the abstract covers M9 over the block, the parent grid either comes from the
+layer above (Pad, through V9) across each copy, or lands M9 straps of its own
+exactly on those of the block. The sign-off fed the block over the whole of its
+M9 straps.
 
 The static IR-drop limit is 2% per rail, shared between the block and the
 parent, since their drops add. The block uses 1.10% (7.7 mV at 0.70 V) in
 signoff-2, fed ideally at its M9 straps with the workload's power. That
 leaves 0.90% (6.3 mV) per rail for the parent's grid from its supply to the
 block's straps, including the drop along each strap between the parent's
-vias. The block's own sign-off holds it to the whole 2%, so a later run can
-take a larger share and the parent's share must be read again from the run
-that is handed off.
+vias. The sign-off of the block alone holds it to the whole 2%. A later run
+can therefore take a larger share, and the share of the parent must be read
+again from the run that is handed off.
 
 .. list-table:: Power at 1.0 GHz in the workload, TT (signoff-2)
    :header-rows: 1
@@ -157,8 +155,8 @@ that is handed off.
    * - Leakage
      - 0.86
 
-The total and the macro figure are estimates: the macros have a typical-only
-Liberty view and no characterized power, so the sign-off adds an assumed
+The total and the macro figure are estimates. The macros have a typical-only
+Liberty view and no characterized power, and the sign-off adds an assumed
 6 mW for each macro at 1.0 GHz to their Liberty power. One copy draws about
 71 mA at 0.70 V, and four copies about 200 mW.
 
@@ -181,7 +179,7 @@ Clocks and port budgets
      - 100 MHz, asynchronous to core_clk
      - 100 MHz from the tester
 
-The setup uncertainty is 30 ps and the hold uncertainty 10 ps on every clock.
+The setup uncertainty is 30 ps and the hold uncertainty 10 ps on all clocks.
 The tree is built inside the block from ``core_clk`` near the middle of the
 south edge, and the macros are clocked about 50 ps ahead of the registers in
 their channels. The insertion delays below count from the clock port with
@@ -221,10 +219,10 @@ parentheses the earliest early and the latest late arrival.
      - 51.6
      - 41.9
 
-Every port budget counts from the block's mean clock arrival at its
-registers, the last two rows above. A budget is what the parent may use on
-its side of the pin. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded
-with 5 fF in the block's constraints.
+Each port budget counts from the mean clock arrival at the registers of the
+block, given in the last two rows above. A budget is what the parent may use
+on its side of the pin. In the constraints of the block, all ports are driven
+by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
 .. list-table:: Port budgets (mode func unless stated)
    :header-rows: 1
@@ -252,20 +250,19 @@ with 5 fF in the block's constraints.
      - shift clock, pclk for chain 15
      - 4.0 ns each way
 
-The two open hold misses lie on the minimum of the west budget: with the data
-changing exactly at the mean arrival as the sign-off counts it,
+The two open hold misses lie on the minimum of the west budget. With the
+data changing exactly at the mean arrival, as the sign-off counts it,
 ``s_axis_tdata[11]`` and ``[7]`` miss hold by 1.9 ps and 1.3 ps at FF
-(signoff-2). Until that is closed inside the
-block, the parent must hold those two inputs at least 2 ps past the mean
-arrival at FF.
+(signoff-2). Until the misses are closed inside the block, the parent must
+hold those two inputs at least 2 ps past the mean arrival at FF.
 
 Timing models
 -------------
 
 The Liberty models describe mode func at SS, TT and FF. Each was written in
-a session with that corner's library and SPEF alone, so the fast model
-carries the fast clock-to-output, and without an input driving cell, so its
-arcs start at a sharp edge on the pin. They list ``VDD`` and ``VSS`` as pins
+a session with only the library and SPEF of its corner, which gives the fast
+model the fast clock-to-output. No input driving cell was set, and the arcs
+start at a sharp edge on the pin. They list ``VDD`` and ``VSS`` as pins
 without arcs. Setup and hold are given for the larger of rise and fall, and
 clock-to-output at the 5 fF load.
 
@@ -304,7 +301,7 @@ clock-to-output at the 5 fF load.
 Flat timing of the parent, with the block's netlist and SPEF, sees less hold
 slack at the block's ports than the models do. We timed the block both ways
 under the same constraints (port delays set against the clock source, the
-``BUFx4_ASAP7_75t_R`` driver and 5 fF on every port): once flat, and once as
+``BUFx4_ASAP7_75t_R`` driver and 5 fF on each port), once flat and once as
 its Liberty model in a one-instance parent. The models read hold higher than
 flat timing by the amounts below.
 
@@ -334,38 +331,38 @@ flat timing by the amounts below.
 
 A parent that closes its paths to the block against the models must
 therefore keep a hold margin of 32 ps at SS, 25 ps at TT and 22 ps at
-FF on every port path of core_clk, on top of the 2 ps for the two open west
+FF on all port paths of core_clk, on top of the 2 ps for the two open west
 inputs at FF, or time those paths flat. On setup the models read up to 21 ps
 more slack than flat timing at the inputs (SS) and 5 to 8 ps less at the
-outputs, so the parent keeps 21 ps of setup margin on its input paths as
-well.
+outputs. The parent therefore keeps 21 ps of setup margin on its input paths
+as well.
 
 Resets
 ------
 
-Each clock domain has its own active-low reset, ``core_rst_n`` for core_clk
-and ``presetn`` for pclk. A reset is asserted asynchronously at the port,
-passes a two-stage synchronizer of its own clock, and is then a synchronous
-reset of every register in its domain, so the parent needs no timing on
-either reset port. A reset must be held low for at least four cycles of its
-own clock with the clock running.
+Each clock domain has an active-low reset, ``core_rst_n`` for core_clk and
+``presetn`` for pclk. A reset is asserted asynchronously at the port, passes
+a two-stage synchronizer on its clock, and then resets all registers of its
+domain synchronously. The parent therefore needs no timing on either reset
+port. A reset must be held low for at least four cycles of its clock, with
+the clock running.
 
 At power-up both resets are asserted together, and ``core_rst_n`` stays low
 until ``presetn`` has been low for four ``pclk`` cycles. Once both have been
 released, either may be used alone. While the core is in reset,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low and every APB access ends at
 once with an error response. While the APB side is in reset the core keeps
-running. The outcome of every access around a reset is given in the EJA
-interface (section Resets), and the reasons in the EJA specification
-(section Clocks and resets).
+running. The EJA interface gives the outcome of each access around a reset
+(section Resets), and the EJA specification gives the reasons (section Clocks
+and resets).
 
 Scan
 ----
 
 Scan is full, with 16 chains. Chains 0 to 14 hold the core_clk flip-flops,
-505 to 522 each and 7,685 in all, and chain 15 holds the 97 pclk flip-flops,
-so no chain mixes clocks. Each chain's ``scan_in`` and ``scan_out`` stand
-side by side on the south edge.
+505 to 522 each and 7,685 in all, and chain 15 holds the 97 pclk flip-flops.
+No chain mixes clocks. The ``scan_in`` and ``scan_out`` pins of a chain are
+placed side by side on the south edge.
 
 .. list-table:: Chain lengths (clean-1)
    :header-rows: 1
@@ -387,12 +384,12 @@ side by side on the south edge.
      - 97
 
 To shift, the tester holds ``scan_en`` high and drives ``core_clk`` and
-``pclk`` at 100 MHz. Every clock gate is then open through its test enable,
-and every flip-flop takes its scan input. ``scan_in`` is driven and
+``pclk`` at 100 MHz. All clock gates are then open through their test
+enables, and all flip-flops take their scan inputs. ``scan_in`` is driven and
 ``scan_out`` sampled within the 4.0 ns budgets of the table above, chains 0
 to 14 on the clock at ``core_clk`` and chain 15 on ``pclk``. The two clocks
 need no phase relation to each other. Data inverts at each flip-flop of a
-chain (QN to the next scan input). The order of every chain, from scan input
+chain (QN to the next scan input). The order of each chain, from scan input
 to scan output, is in the flow's scan report
 (``reports/scan_chains.txt``). A capture cycle has ``scan_en`` low and is timed
 as mode func.

@@ -1,9 +1,11 @@
 EJA interface
 =============
 
-This document gives what is seen at the ports and in the registers of the
-``eja`` block, with the outcome of every access that can meet another on one
-register or resource. The function behind it is in the EJA specification.
+The ``eja`` block takes samples on its west edge, sends results on its east
+edge, and has its APB register port, scan, clocks and resets on its south
+edge. The ports and registers are described below, together with the outcome
+of each access that can meet another on one register or resource. The
+function behind them is defined in the EJA specification.
 
 Ports
 -----
@@ -150,7 +152,7 @@ Ports
      - shift_clk
      - chain outputs, low until the chains are stitched
 
-Every output comes from a register. Every input is registered at its edge,
+Every output comes from a register. The inputs are registered at the edge too,
 with two exceptions. ``m_axis_tready`` steers the load enable of the output
 registers in the same cycle, as AXI4-Stream requires. ``s_axis_tvalid`` and
 ``s_axis_tlast`` pass about four gates into the window's valid, ready and
@@ -163,7 +165,7 @@ Sample input
 ``s_axis`` follows AXI4-Stream. A beat is taken at a rising edge of
 ``core_clk`` where ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
 ``s_axis_tready`` does not depend on ``s_axis_tvalid`` in the same cycle. The
-upstream may insert bubbles at any time; they do not change any result.
+upstream may insert bubbles at any time, and they do not change any result.
 
 After the beat with ``s_axis_tlast``, at most one more beat is taken. It is
 held as beat 0 of the next record, and ``s_axis_tready`` stays low until the
@@ -174,7 +176,7 @@ beat 0 of a new record.
 Result output
 -------------
 
-``m_axis`` follows AXI4-Stream: once ``m_axis_tvalid`` is high, the beat is
+``m_axis`` follows AXI4-Stream. Once ``m_axis_tvalid`` is high, the beat is
 held until ``m_axis_tready`` is high at a rising edge. Groups leave in order,
 each exactly once. Backpressure does not change any result. While the core is
 in reset ``m_axis_tvalid`` is low and a group not yet taken is lost.
@@ -198,10 +200,10 @@ APB access
 
 The register port is APB3 on ``pclk``. The bridge inserts wait states
 (``apb_pready`` low) while an access crosses to ``core_clk`` and back, about
-four ``pclk`` cycles. ``apb_prdata`` is 0 for writes and for every access that
+four ``pclk`` cycles. ``apb_prdata`` is 0 for writes and for any access that
 ends with an error, and ``apb_pslverr`` is low whenever ``apb_pready`` is low.
-A read of the write-only ``CONTROL`` returns 0 without an error. An access ends with ``apb_pslverr`` high, and has no
-effect, in these cases:
+A read of the write-only ``CONTROL`` returns 0 without an error. An access
+ends with ``apb_pslverr`` high, and has no effect, in these cases:
 
 * ``apb_paddr[1:0]`` is not 0, or the address is not in the map below.
 * A write to a read-only register or to the sums.
@@ -248,7 +250,7 @@ not listed read 0 and ignore writes.
    * - 0x000C
      - ``APPLY``
      - RW
-     - [19:0] ``GROUP``, [29] ``LOAD_TAPS``, [30] ``IMMEDIATE``; a write issues the command
+     - [19:0] ``GROUP``, [29] ``LOAD_TAPS``, [30] ``IMMEDIATE``. A write issues the command.
      - 0
    * - 0x0010
      - ``AVG_COUNT``
@@ -303,7 +305,7 @@ not listed read 0 and ignore writes.
    * - 0x0080 + 4j, j = 0..7
      - ``TE_WEIGHT[j]``
      - RW
-     - [11:0] weight ``W[2j]``, [27:16] weight ``W[2j+1]``, unsigned; ``W[4p + c]`` belongs to the pair ``a[k-1] = p``, ``a[k] = c``
+     - [11:0] weight ``W[2j]``, [27:16] weight ``W[2j+1]``, unsigned. Weight ``W[4p + c]`` belongs to the pair ``a[k-1] = p``, ``a[k] = c``.
      - 0x100 for every pair with ``p`` not equal to ``c``, 0 for the four pairs with ``p = c``
    * - 0x00C0 + 4i, i = 0..9
      - ``LMS_STATE[i]``
@@ -338,7 +340,7 @@ Accesses that meet
    * - Write of a setting (CTLE, FFE tap, DFE, ``LMS``, ``LOOP``, ``TE_WEIGHT``) during a record
      - The register changes at once and reads back the new value. The datapath keeps its settings until the next record start or apply.
    * - Write of ``FFE_TAP[i]`` while the LMS adapts
-     - No conflict: the LMS state is separate and loads the taps only at a record start or an apply with ``LOAD_TAPS``.
+     - No conflict. The LMS state is separate and loads the taps only at a record start or an apply with ``LOAD_TAPS``.
    * - ``APPLY`` during a record, ``GROUP`` ahead of the current group
      - Loads at that group of this record.
    * - ``APPLY`` during a record, ``GROUP`` already passed
@@ -348,11 +350,11 @@ Accesses that meet
    * - ``APPLY`` with ``GROUP`` below 12 and ``IMMEDIATE`` 0
      - Error response, no effect.
    * - Write of a setting in the cycle in which a record starts
-     - The order is free: the new value may or may not be part of the record's settings.
+     - The order is free. The new value may or may not be part of the settings of the record.
    * - ``CONTROL.ARM`` during a record
      - The averager starts at the next record start.
    * - ``CONTROL.ARM`` while the first beat of a record is being taken
-     - The order is free: the averager starts at this record or at the next one. Software arms before it sends the record.
+     - The order is free. The averager starts at this record or at the next one. Software arms it before it sends the record.
    * - ``CONTROL.ARM`` while ``ARMED`` or ``ACCUMULATING``
      - Error response, no effect.
    * - ``SUMS`` read while ``ARMED`` or ``ACCUMULATING``
@@ -360,7 +362,7 @@ Accesses that meet
    * - ``PATTERN`` write with ``LENGTH`` below 32 or above 8,191
      - Error response, register unchanged.
    * - ``PATTERN`` write while ``ACCUMULATING``
-     - The register changes; the running accumulation keeps the values it started with.
+     - The register changes, and the running accumulation keeps the values it started with.
    * - ``LMS_STATE`` read during a record
      - Returns the state at some group near the read. After the record has drained it returns the final state.
 
@@ -372,6 +374,8 @@ Resets
 
    * - Event
      - Outcome
+   * - Power-up
+     - Both resets low together, and ``core_rst_n`` low until ``presetn`` has been low for four ``pclk`` cycles. Before its first reset the bridge's answer to the core reset notice is unknown, so a shorter core reset at power-up is not allowed.
    * - ``core_rst_n`` low
      - Every ``core_clk`` register takes its reset value within three cycles. The record in progress is lost and ``s_axis_tready`` and ``m_axis_tvalid`` are low. The macros keep their contents.
    * - APB access while the core is in reset
@@ -379,11 +383,9 @@ Resets
    * - APB access pending when ``core_rst_n`` falls
      - Completes with an error response. A write that had already reached the core is undone by the reset.
    * - APB access in the first ``pclk`` cycle after ``core_rst_n`` rises
-     - Error response, no effect: the bridge still holds the core reset notice until its handshake with the core ends, which takes several ``pclk`` cycles.
+     - Error response, no effect. The bridge still holds the core reset notice until its handshake with the core ends, which takes several ``pclk`` cycles.
    * - Core reset shorter than a ``pclk`` period
      - Seen by the bridge all the same, because the core holds the notice until the bridge answers it. A pending access ends with an error response, and a pending write has no effect.
-   * - Power-up
-     - Both resets low together, and ``core_rst_n`` low until ``presetn`` has been low for four ``pclk`` cycles. Before its first reset the bridge's answer to the core reset notice is unknown, so a shorter core reset at power-up is not allowed.
    * - ``presetn`` low
      - The bridge is reset, ``apb_pready`` and ``apb_pslverr`` are low. The core keeps running, including any record in progress.
    * - APB access pending when ``presetn`` falls
@@ -391,4 +393,4 @@ Resets
    * - APB access in the first ``pclk`` cycle after ``presetn`` rises
      - Completes normally, after extra wait states while the bridge takes the core's acknowledge toggle as its starting point.
    * - Beat on ``s_axis`` in the first ``core_clk`` cycle after a core reset
-     - Not taken: ``s_axis_tready`` rises only once the core has left reset, and the first beat taken is beat 0 of a new record.
+     - Not taken, because ``s_axis_tready`` rises only once the core has left reset. The first beat taken is beat 0 of a new record.

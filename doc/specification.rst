@@ -3,14 +3,14 @@ EJA specification
 
 The equalized jitter analyzer (EJA) takes a PAM4 capture at two samples per
 unit interval (UI), recovers the symbol clock, equalizes and slices the
-samples, and reports a decision and a timing error for every symbol. It also
-sums the timing error and the equalized sample for every position of a
+samples, and reports a decision and a timing error for each symbol. It also
+sums the timing error and the equalized sample for each position of a
 repeating test pattern. The block is hardened once, flat, on ASAP7 at 1.0 GHz
 and placed four times on the acquisition ASIC, one copy per scope channel.
 
 This document defines the function bit-exactly. The reference model in
-``model/`` follows it group by group, and the testbench compares every output
-group and every summed word with the model. Ports and registers are listed in
+``model/`` follows it group by group, and the testbench compares each output
+group and each summed word with the model. Ports and registers are listed in
 the EJA interface document.
 
 Overview
@@ -18,14 +18,14 @@ Overview
 
 Samples arrive on the west port as 128-bit AXI4-Stream beats of sixteen 8-bit
 signed samples. The block works on groups of ``L`` consecutive symbols, where
-``L`` is the parameter ``LANES`` (6 to 8, planned at 8). One group passes every
-stage of the datapath per cycle:
+``L`` is the parameter ``LANES`` (6 to 8, planned at 8). The datapath takes one
+group per cycle through these stages:
 
 1. The window selects the samples around each symbol of the group.
 2. The resampler interpolates one sample per symbol at the recovered phase.
 3. The reference CTLE (a 4-tap symbol-rate FIR) filters the resampled symbols.
 4. The FFE (10 taps, 3 pre-cursor) equalizes the CTLE output.
-5. The one-tap speculative DFE slices every symbol into a 2-bit decision.
+5. The one-tap speculative DFE slices each symbol into a 2-bit decision.
 6. A Mueller-Muller detector gives a timing error per symbol. The lane sum
    drives a second-order loop filter and the 24-bit phase accumulator, which
    closes the clock recovery (CDR) loop back to the window and the resampler.
@@ -49,9 +49,9 @@ then saturated to 8 bits:
    round6(s) = floor((s + 32) / 64)
    sat8(x)   = min(127, max(-128, x))
 
-The 2-bit decision ``a`` is the index of the PAM4 level, so the level is
-``lvl(a) = 2a - 3``, one of -3, -1, +1, +3. The sign function used by the LMS
-is ``sgn(x) = +1`` for ``x >= 0`` and ``-1`` otherwise.
+The 2-bit decision ``a`` is the index of the PAM4 level, and the level itself
+is ``lvl(a) = 2a - 3`` (one of -3, -1, +1, +3). The sign function used by the
+LMS is ``sgn(x) = +1`` for ``x >= 0`` and ``-1`` otherwise.
 
 Records and groups
 ------------------
@@ -62,21 +62,22 @@ beat ``b`` holds samples ``16b`` to ``16b + 15`` with sample ``16b + i`` in
 ``s_axis_tdata[8i+7:8i]``. Samples with a negative index are 0. If the record
 has ``B`` beats, its last sample is ``E = 16B - 1``.
 
-Groups are numbered from 0 at the start of every record. Symbol ``k`` of the
+Groups are numbered from 0 at the start of each record. Symbol ``k`` of the
 record is lane ``k mod L`` of group ``floor(k / L)``.
 
-Every record starts from the settings: phase and frequency from ``PHASE_INIT``
-and ``FREQ_INIT``, the LMS state from the FFE tap registers, all filter
-histories 0 and the previous decision 0. Records are therefore independent.
+A record starts from the settings alone. Phase and frequency are loaded from
+``PHASE_INIT`` and ``FREQ_INIT`` and the LMS state from the FFE tap registers,
+while all filter histories and the previous decision start at 0. Records are
+therefore independent.
 
 Window and sampling position
 ----------------------------
 
-Each group ``g`` has a window pointer ``P(g)``, a sample index, and a phase
-``phi(g)``, a 24-bit unsigned number in units of ``2^-24`` UI. The top six bits
-``phi[23:18]`` are the phase in steps of 1/64 UI. Bit ``phi[23]`` is the
-integer sample offset ``s`` and ``phi[22:18]`` is the fractional position
-``mu`` in steps of 1/32 sample.
+Each group ``g`` has a window pointer ``P(g)``, which is a sample index, and a
+phase ``phi(g)``. The phase is a 24-bit unsigned number in units of ``2^-24``
+UI, and its top six bits ``phi[23:18]`` give it in steps of 1/64 UI. Bit
+``phi[23]`` is the integer sample offset ``s`` and ``phi[22:18]`` is the
+fractional position ``mu`` in steps of 1/32 sample.
 
 Lane ``k`` of group ``g`` is sampled between samples ``m`` and ``m + 1`` with
 
@@ -88,24 +89,24 @@ and uses the four samples ``x[m-1]``, ``x[m]``, ``x[m+1]`` and ``x[m+2]``.
 Group ``g`` therefore needs samples ``P(g) - 1`` up to ``P(g) + 2L + 1``.
 
 The window holds the port register as its newest beat, the two beats before
-it and two more samples. Three beats alone are not enough at full rate: a
+it and two more samples. Three beats alone are not enough at full rate. A
 group needs ``2L + 3`` samples around a pointer that moves by up to ``2L + 2``,
 which leaves a usable pointer range of 14 samples while one beat moves it by
-16, and a registered ``s_axis_tready`` would then lose about one beat in six.
+16. A registered ``s_axis_tready`` would then lose about one beat in six.
 
-For the first group ``P(0) = 0``. Every later group moves on by ``2L`` samples
-plus two samples for each carry of the phase accumulator, so a group consumes
-``2L - 2``, ``2L`` or ``2L + 2`` samples (14, 16 or 18 at eight lanes). The
-section on the timing loop gives the carry.
+For the first group ``P(0) = 0``. Each later group moves on by ``2L`` samples
+plus two samples for each carry of the phase accumulator. A group therefore
+consumes ``2L - 2``, ``2L`` or ``2L + 2`` samples (14, 16 or 18 at eight
+lanes). The carry is defined with the timing loop below.
 
 End of a record and drain
 -------------------------
 
 Group ``g`` is the last group of its record when ``P(g) + 2L + 5 > E``. Lane
-``k`` of the last group holds a symbol when ``P(g) + 2k + 3 <= E``. Every lane
-of every earlier group holds a symbol, and the last group holds at least one.
-The rule can be evaluated as soon as the window holds the group's samples:
-if the newest beat that the group needs is not the last beat, ``E`` is at least
+``k`` of the last group holds a symbol when ``P(g) + 2k + 3 <= E``. All lanes
+of earlier groups hold a symbol, and the last group holds at least one. The
+rule can be evaluated as soon as the window holds the samples of the group. If
+the newest beat that the group needs is not the last beat, ``E`` is at least
 16 samples beyond the group and the group is not the last one.
 
 The four samples of a symbol are all real samples, and samples beyond ``E``
@@ -116,7 +117,7 @@ last group (see FFE).
 
 The block accepts at most one beat after the beat with ``s_axis_tlast`` before
 it lowers ``s_axis_tready``. That beat is the first beat of the next record. It
-is held and never seen by the current record, and ``s_axis_tready`` stays low
+is held back from the current record, and ``s_axis_tready`` stays low
 until the last group of the current record has entered the output register.
 The next record then starts with the held beat as its beat 0.
 
@@ -360,8 +361,8 @@ After the decisions of group ``h`` are known, the LMS processes group ``h``:
   where ``MU`` is ``LMS.MU`` and ``sat16`` saturates to -32768..32767.
 * Otherwise the state is unchanged.
 
-Every lane of the group counts, including lanes without a symbol in the last
-group (the state is not used after the record ends).
+All lanes of the group count, including lanes without a symbol in the last
+group, because the state is not used after the record ends.
 
 The error of symbol ``k`` is
 
@@ -388,9 +389,9 @@ number of thresholds that ``u[k]`` reaches:
 
    a[k] = [u[k] >= T0] + [u[k] >= T1] + [u[k] >= T2]
 
-``u[k]`` depends on the previous decision, so the hardware computes the
+Because ``u[k]`` depends on the previous decision, the hardware computes the
 decision for all four possible values of ``a[k-1]`` (the speculative
-candidates) and the previous decision selects one. The chain runs through all
+candidates), and the previous decision selects one. The chain runs through all
 lanes of a group in one cycle, from the last decision of the previous group.
 At the start of a record ``a[-1] = 0``.
 
@@ -495,13 +496,13 @@ Each group with at least one symbol leaves on the east port as one beat:
 
 Lanes without a symbol, and lanes ``j >= L``, carry zeros. The output register
 takes a group at the same advance edge at which the phase register takes the
-update of that group (stage P11), so the CDR loop latency can be measured at
-the ports.
+update of that group (stage P11). The CDR loop latency can therefore be
+measured at the ports.
 
 Averager
 --------
 
-The averager sums, for every pattern position, the timing error ``te`` and the
+The averager sums, for each pattern position, the timing error ``te`` and the
 equalized sample ``q`` of the symbols at that position. The pattern length
 ``N`` is 32 to 8,191 symbols and the repetition count ``R`` is 1 to 256, both
 from ``PATTERN``.
@@ -532,16 +533,17 @@ comes first. The averager then writes every word it still holds, sets
 ``AVG_COUNT``. Positions that the first repetition never reached are not
 written, and their contents are not defined.
 
-Each lane's symbol is filed by its own position, so a group that crosses the
-end of the pattern is split correctly. A group can close two words in one
-cycle. These are adjacent words, so they lie in different macros, except that
+The symbol in each lane is filed by its pattern position, which splits a group
+that crosses the end of the pattern correctly. A group can close two words in
+one cycle. The two words are adjacent and lie in different macros, except that
 word ``N_w - 1`` and word 0 (``N_w`` words in the pattern) can both fall on
-macro 0 in consecutive cycles. Each macro has its own read-modify-write unit
-behind a queue of two words. It reads a word in one cycle and writes the sum
-in the next, so one macro takes a word every two cycles. Every word of a macro
-passes its queue in order, and the same word comes back only after at least
-four other words (``N >= 32``), so a read never finds the write of its own word
-still pending and no forwarding path is needed. The averager never stalls the datapath, whatever the pattern length.
+macro 0 in consecutive cycles. Each macro has a read-modify-write unit behind a
+queue of two words. The unit reads a word in one cycle and writes the sum in
+the next, which lets it take one word every two cycles. The words of a macro
+pass its queue in order, and the same word comes back only after at least four
+other words (``N >= 32``). A read therefore cannot find the write of the same
+word still pending, and no forwarding path is needed. The averager does not
+stall the datapath at any pattern length.
 
 The sums are read over APB while the averager is neither armed nor
 accumulating. A read at another time returns an error response.
@@ -551,14 +553,15 @@ Settings and apply
 
 Settings are written over APB into registers in ``core_clk``. The datapath
 does not read these registers directly. It uses a copy that loads at a
-defined group, so that a run with random input bubbles and output
-backpressure gives exactly the same results as a run without them:
+defined group. A run with random input bubbles and output backpressure then
+gives results bit-identical to those of a run without them. The copy loads in
+three cases:
 
-* At the start of every record, every setting loads, including the FFE taps
+* At the start of each record all settings load, including the FFE taps
   into the LMS state. In hardware the datapath copies follow the registers
   while no record is in the pipeline, and stop following when group 0 enters
   P1.
-* An apply command (``APPLY``) loads every setting at group ``G`` of a record.
+* An apply command (``APPLY``) loads all settings at group ``G`` of a record.
   The FFE taps are loaded into the LMS state only when ``LOAD_TAPS`` is set.
   The apply waits until a group numbered ``G`` starts, in the current record
   or a later one.
@@ -571,12 +574,12 @@ apply can be on its way at a time, and the registers refuse a second one until
 the group that carries the first has left P11.
 
 An apply that loads at group ``G`` changes the settings of group ``G`` and of
-every later group, in every unit. The values are those that the registers hold
-when group ``G`` starts, not when the command was written. The settings that load this way are
-``CTLE_SELECT``, the CTLE table, ``DFE_TAP``, ``THRESHOLDS``, ``LMS``,
-``LOOP``, ``TE_WEIGHT`` and, with ``LOAD_TAPS``, the FFE taps. ``PATTERN``
-is taken by the averager when it starts, and ``PHASE_INIT`` and ``FREQ_INIT``
-at the start of a record.
+all later groups, in all units. The values are those that the registers hold
+when group ``G`` starts, not when the command was written. The settings that
+load this way are ``CTLE_SELECT``, the CTLE table, ``DFE_TAP``, ``THRESHOLDS``,
+``LMS``, ``LOOP``, ``TE_WEIGHT`` and, with ``LOAD_TAPS``, the FFE taps.
+``PATTERN`` is taken by the averager when it starts, and ``PHASE_INIT`` and
+``FREQ_INIT`` at the start of a record.
 
 Pipeline
 --------
@@ -585,7 +588,7 @@ The datapath from the window to the phase accumulator is a stall pipeline. All
 its registers advance together on one enable, ``advance``, which is high when
 the window holds the next group's samples (or the record is draining) and the
 output buffer has room for one more group. Nothing in the loop moves without
-``advance``, so every delay below counts groups, not cycles.
+``advance``, and the delays below therefore count groups, not cycles.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +656,7 @@ window-short bubble while ``gA`` is on its way adds one edge, which gives 15
 in the worst case against the bound of 16.
 
 The testbench measures the figure at the ports. The model reports ``gA`` for
-every beat of the workload, and the bench takes the edge at which group ``gA``
+each beat of the workload, and the bench takes the edge at which group ``gA``
 appears on ``m_axis`` (with ``m_axis_tready`` held high) minus the edge at
 which beat ``A`` was accepted, as the output register and the phase register
 load at the same edge.
@@ -663,12 +666,12 @@ Throughput
 
 At eight lanes one group is taken from each beat at the nominal rate. With a
 frequency offset of ``f`` ppm between the capture and the symbol rate, groups
-consume ``16 (1 + f / 10^6)`` samples on average, so the block delivers about
-``8 / (1 + f/10^6)`` symbols per cycle at full input rate. ``s_axis_tready``
-is registered and predicts the window's room for the next cycle, so that
-full-rate input is never halved. The pipeline fill of 12 cycles and the drain
-cost a record of ``n`` groups about ``12 / n`` of its rate. The bound of 7.8
-symbols per cycle therefore holds for records of more than about 600 groups
+consume ``16 (1 + f / 10^6)`` samples on average, and the block delivers about
+``8 / (1 + f/10^6)`` symbols per cycle at full input rate. ``s_axis_tready`` is
+registered and predicts the room in the window for the next cycle, to avoid
+halving the rate of a full-rate input. The pipeline fill of 12 cycles and the
+drain cost a record of ``n`` groups about ``12 / n`` of its rate. The bound of
+7.8 symbols per cycle therefore holds for records of more than about 600 groups
 at offsets up to 1,000 ppm.
 
 Clocks and resets
@@ -690,68 +693,68 @@ Clocks and resets
      - 10 ns, asynchronous to core_clk
      - 10 ns
 
-Each domain has its own active-low reset, ``core_rst_n`` and ``presetn``. The
-reset port is asynchronous. It passes a two-stage synchronizer in its own
-domain and is then a synchronous reset for every register of that domain. A
-reset must be held low for at least four cycles of its own clock, with the
-clock running. Every clock-gate enable is its function enable OR the
-synchronized reset, so registers behind a closed gate are reset too.
+Each domain has an active-low reset (``core_rst_n`` and ``presetn``). The
+reset port is asynchronous. It passes a two-stage synchronizer in its domain
+and then acts as a synchronous reset for all registers of that domain. A reset
+must be held low for at least four cycles of its clock, with the clock
+running. Each clock-gate enable is its function enable OR the synchronized
+reset, and registers behind a closed gate are therefore reset too.
 
-The APB bridge is the only logic on ``pclk``. Every setting and status
-register is on ``core_clk``. An access crosses by a request toggle and an
+The APB bridge is the only logic on ``pclk``. All setting and status
+registers are on ``core_clk``. An access crosses by a request toggle and an
 acknowledge toggle, each through a two-stage synchronizer, with address and
 data held stable until acknowledged.
 
 A core reset notice crosses from the core to the bridge by a four-phase
-handshake: the notice is set by the core reset and held until the bridge has
-seen it and answered. While the bridge sees the notice, it ends every access
-at once with an error response and ignores the acknowledge toggle. This covers
-core resets shorter than a ``pclk`` period. After either reset each side takes
-the other side's synchronized toggle as already seen, so no access is replayed
-or invented. The interface document gives the outcome of every access around
-a reset.
+handshake. The core reset sets the notice, and the notice is held until the
+bridge has seen it and answered. While the bridge sees the notice, it ends
+each access at once with an error response and ignores the acknowledge
+toggle. This covers core resets shorter than a ``pclk`` period. After either
+reset each side takes the synchronized toggle of the other side as already
+seen, and no access is replayed or invented. The EJA interface document gives
+the outcome of each access around a reset.
 
 While ``core_clk`` is in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are
 low, the record in progress is abandoned, and the next beat after the reset
 starts a new record. While ``pclk`` is in reset the core keeps running.
 
-At power-up both resets must be asserted together, and ``core_rst_n`` must
-stay low until ``presetn`` has been low for four ``pclk`` cycles. The core ends
-its reset notice on the bridge's answer, and before the bridge's first reset
-that answer is an unreset flop. A core reset that ended earlier could read a
-power-up value as an answer and take a random request toggle as seen. Once
-both sides have left their first reset, either reset may be used alone with
-the four-cycle minimum above. The four-state simulation of the final netlist
-follows this sequence, and fails with a four-cycle core reset at power-up.
+At power-up both resets must be asserted together, and ``core_rst_n`` must stay
+low until ``presetn`` has been low for four ``pclk`` cycles. The core ends its
+reset notice when the bridge answers, and until the bridge has been reset once,
+that answer comes from an unreset flop. A core reset that ended earlier could
+read a power-up value as an answer and take a random request toggle as seen.
+Once both sides have left their first reset, either reset may be used alone
+with the four-cycle minimum above. The four-state simulation of the final
+netlist follows this sequence, and fails with a four-cycle core reset at
+power-up.
 
 Modes and scan
 --------------
 
 In mode ``func`` the scan enable ``scan_en`` is 0. In mode ``shift`` the
-tester drives ``core_clk`` and ``pclk`` at 100 MHz, ``scan_en`` is 1 and every
-clock gate is open through its test enable.
+tester drives ``core_clk`` and ``pclk`` at 100 MHz, ``scan_en`` is 1 and all
+clock gates are open through their test enables.
 
 Scan is full, with 16 chains. Chains 0 to 14 hold the ``core_clk`` registers,
-balanced within 5%, and chain 15 holds the ``pclk`` registers, so no chain
-mixes clocks. Flops are swapped to scan flops and stitched by location after
+balanced within 5%, and chain 15 holds the ``pclk`` registers. No chain mixes
+clocks. Flops are swapped to scan flops and stitched by location after
 placement. The flops behind one clock gate pass through a chain together, in
 compact groups of at most 16, so that chain neighbours mostly share a leaf
 clock and their shift paths need no hold buffer. No chain ends on the first
-stage of a synchronizer. The scan ports
-stand in the RTL with ``scan_out`` tied low until the flow stitches the
-chains.
+stage of a synchronizer. The scan ports stand in the RTL with ``scan_out``
+tied low until the flow stitches the chains.
 
 Memories
 --------
 
 The averager uses four single-port ``fakeram7_256x256`` macros (256 words of
-256 bits, 33.25 um by 84 um, pins on one edge on M4, one-cycle read). Every
-macro is instantiated through one wrapper. The macros are clocked about 50 ps
-ahead of the registers in their channel, because a flop's fast-corner
-clock-to-output of about 30 ps is short of the macro's 50 ps hold (55 ps with
-derate) and a balanced clock would need four or five hold buffers on each of
-the 1,064 macro inputs. The early clock costs the write setup 50 ps of about
-790 ps to spare.
+256 bits, 33.25 um by 84 um, pins on one edge on M4, one-cycle read). All
+four macros are instantiated through one wrapper. The macros are clocked about
+50 ps ahead of the registers in their channel. A flop has about 30 ps of
+clock-to-output at the fast corner, which is short of the 50 ps hold of the
+macro (55 ps with derate), and a balanced clock would need four or five hold
+buffers on each of the 1,064 macro inputs. The early clock costs the write
+setup 50 ps of about 790 ps to spare.
 
 Coefficients, the CTLE table and the LMS state are flip-flops.
 
@@ -773,9 +776,9 @@ standard cells. At 54% starting utilization the core needs 41,147 um2, and an
 aspect of 1.6:1 gives 256.6 um by 160.4 um. On the site grid (0.054 um) and
 the row grid (0.27 um) the core is 256.554 um by 160.38 um, which is 54.0%
 and 1.600:1. With a margin of 2.16 um on each side the die is 260.874 um by
-164.70 um, so ``die_area_um2`` is 42,966. Scan flops and taps add about 2% to
-the utilization at the floorplan, and repair buffers a little more, so the
-floorplan check holds the placed design between 54% and 60%.
+164.70 um, and ``die_area_um2`` is 42,966. Scan flops and taps add about 2% to
+the utilization at the floorplan, and repair buffers a little more. The
+floorplan check therefore holds the placed design between 54% and 60%.
 
 Floorplan
 ~~~~~~~~~
@@ -785,9 +788,9 @@ east core edges, in bank order from west to east. Banks 0 and 1 face each
 other across a 20 um channel, as do banks 2 and 3, and banks 1 and 2 stand
 back to back. The fakeram pins are on the macro's west edge, so banks 0 and 2
 are mirrored (MY) to face their channel. Each channel holds the
-read-modify-write unit of its two macros. Every macro has a placement
-keep-out of 1.08 um. Taps stand every 25 um in every row, beside the macros
-too.
+read-modify-write unit of its two macros. Each macro has a placement
+keep-out of 1.08 um. Taps are placed every 25 um in each row, beside the
+macros too.
 
 Sample inputs are on the west edge from sample 0 at the south end, results
 on the east edge below the macro row, and APB, scan, clocks and resets on the
@@ -806,7 +809,7 @@ and M9 use a cut pitch that keeps the deck's via spacing.
 Clock tree
 ~~~~~~~~~~
 
-Every register group that shares an enable has one clock gate in the RTL. A
+Each group of registers that shares an enable has one clock gate in the RTL. A
 gate that serves registers spread over a large area would sit near the root,
 about 200 ps ahead of its registers, and its enable would lose that much of
 the cycle. Before the tree is built the flow therefore splits each gate into
@@ -819,71 +822,73 @@ and the leaf net to one of them missed the clock slew limit at TT
 (``reports/3_clock_leaves.txt`` lists the registers farthest from their clock
 driver).
 
-The tree is built from LVT buffers (BUFx4 to BUFx16f) with clock wires from
-M4 up and estimated on M5. The macros leave the tree while it is built. Each
-is then hung on the ungated clock net near its clock pin, directly or through
-a buffer of its own, that puts it about 50 ps ahead of the registers that
+The tree is built from LVT buffers (BUFx4 to BUFx16f) with clock wires from M4
+up and estimated on M5. The macros are left out while the tree is built. Each
+macro is then hung, directly or through a separate buffer, on the ungated clock
+net near its clock pin that puts it about 50 ps ahead of the registers that
 drive its inputs. The tree builder can leave a lone register on a trunk net,
-beside the next level's buffers and far from the net's driver, where the
-clock's slew is the trunk's; each such register gets a buffer of its own
-midway between the driver and the register (``reports/3_trunk_registers.txt``).
-The port delays count from the register nearest the mean clock arrival, and
-that register shares only the first few buffers of the tree with a port
-register, so the 5% derates on the two clock paths take about 18 ps of an
-input's hold at the fast corner. The flow therefore finds the clock gate or
-register above every port register (the west input registers, the east
-output registers and the two ready registers) and hangs one that the builder
-left later than 10 ps ahead of the mean (``PORT_CLOCK_LEAD_PS``) on an
-earlier ungated net, directly or through a buffer of its own, trying the
-best candidates on the real tree (``reports/3_port_clock.txt``).
+beside the buffers of the next level and far from the driver of the net, where
+the register sees the slew of the trunk. Each such register gets a separate
+buffer midway between the driver and the register
+(``reports/3_trunk_registers.txt``).
 
-The port delays are then set again on the built tree, so that every budget
-counts from the registers' mean clock arrival, and setup is repaired at the
-slow corner. After global routing, slew is repaired with a margin of 20%
-(``SLEW_MARGIN_PCT``), since the extracted wires come out slower than the
-global-route estimate, and hold at the fast corner with a margin of 14 ps
-(``HOLD_MARGIN_PS``), 24 ps on the sample inputs (``INPUT_HOLD_MARGIN_PS``).
-Hold is repaired on placement parasitics, which rated one write-phase path
-41 ps better in setup than global route, so a hold buffer goes only where
-its path keeps 40 ps of setup slack (``HOLD_SETUP_MARGIN_PS``), and the ECO
-repairs the rest on the extracted layout.
-The global-route estimate takes 0.183 fF/um on M5 and 0.249 fF/um on M6,
-the 90th percentile of the long nets of an earlier routed run, because long
-wires in packed bundles there extract well above the platform's average
-through coupling; with the average, the averager's read-out read 103 ps
-better than routed. Electrical repair at placement and in the tree stage
-also splits every data net of more than 24 loads (``MAX_FANOUT``). Without
-that cap, a bank's write-phase mask over its 256 read-data bits was served
-by buffers of about 70 loads strung along the macro's pin edge, and after
-routing their far loads were 20 ps over the slew limit at the fast corner.
-Applied for the first time at global route, the cap split 68 nets on
-critical paths there and cost 113 ps of setup, so it is left out of that
-stage.
+The port delays count from the register nearest the mean clock arrival. That
+register shares only the first few buffers of the tree with a port register,
+and the 5% derates on the two clock paths take about 18 ps of input hold at the
+fast corner. The flow therefore finds the clock gate or register above each
+port register (the west input registers, the east output registers and the two
+ready registers). One that the builder left later than 10 ps ahead of the mean
+(``PORT_CLOCK_LEAD_PS``) is hung on an earlier ungated net, directly or through
+a separate buffer, after the best candidates have been tried on the real tree
+(``reports/3_port_clock.txt``).
+
+The port delays are then set again on the built tree, so that each budget
+counts from the mean clock arrival at the registers, and setup is repaired at
+the slow corner. After global routing, slew is repaired with a margin of 20%
+(``SLEW_MARGIN_PCT``) because the extracted wires come out slower than the
+global-route estimate. Hold is repaired at the fast corner with a margin of
+14 ps (``HOLD_MARGIN_PS``), or 24 ps on the sample inputs
+(``INPUT_HOLD_MARGIN_PS``). The hold repair works on placement parasitics,
+which rated one write-phase path 41 ps better in setup than global route did.
+A hold buffer therefore goes only where its path keeps 40 ps of setup slack
+(``HOLD_SETUP_MARGIN_PS``), and the ECO repairs the rest on the extracted
+layout.
+
+The global-route estimate takes 0.183 fF/um on M5 and 0.249 fF/um on M6, the
+90th percentile of the long nets of an earlier routed run. Long wires in
+packed bundles there extract well above the platform average because of
+coupling, and with the average the read-out of the averager came out 103 ps
+better than routed. Electrical repair at placement and in the tree stage also
+splits each data net of more than 24 loads (``MAX_FANOUT``). Without that cap,
+the write-phase mask of a bank over its 256 read-data bits was served by
+buffers of about 70 loads strung along the pin edge of the macro. After
+routing, their far loads were 20 ps over the slew limit at the fast corner.
+The cap is left out of global route, because when it was first applied there
+it split 68 nets on critical paths and cost 113 ps of setup.
 
 Routing
 ~~~~~~~
 
 Signals use M2 to M7, with pin access on M1, and clocks M4 to M7. M8 and M9
-carry only the power meshes. After detailed routing every row is filled with
+carry only the power meshes. After detailed routing each row is filled with
 plain filler cells and the taps are kept.
 
 ECO and hand-off views
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage (``flow/eco.tcl``) times the routed database on extracted
-parasitics at the slow and fast corners and repairs what remains by flavour
-swaps alone: the driver of a net over its slew limit and the cells of a
-failing setup path take a faster flavour, and the cells of a failing hold
-path take a slower one where their own setup slack is at least
-``HOLD_SWAP_SETUP_PS``. A flip-flop changes flavour only as the driver of a
-net over its slew limit, and only where the paths that it launches keep
-``FLOP_SWAP_HOLD_PS`` of hold slack; clock gates and clock-tree cells keep
-theirs. The kit's flavours of a cell share their pins, so the
-wires stay as they are.
+parasitics at the slow and fast corners and repairs what remains, first by
+flavour swaps. The driver of a net over its slew limit and the cells of a
+failing setup path take a faster flavour. The cells of a failing hold path
+take a slower one where their setup slack is at least ``HOLD_SWAP_SETUP_PS``.
+A flip-flop changes flavour only as the driver of a net over its slew limit,
+and only where the paths that it launches keep ``FLOP_SWAP_HOLD_PS`` of hold
+slack. Clock gates and clock-tree cells keep their flavour. Because the
+flavours of a cell share their pins, the wires stay as they are.
 
 What the swaps leave is repaired by buffers. An endpoint still under
 ``ECO_HOLD_MARGIN_PS`` of hold slack gets buffers (``ECO_HOLD_BUFFER``) in
-front of its pin, one at a time, while its own setup slack stays above
+front of its pin, one at a time, while its setup slack stays above
 ``HOLD_SWAP_SETUP_PS``. A net whose loads are still over their slew limit has
 its loads sorted along the longer side of their bounding box and split into
 groups of at most ``MAX_FANOUT``, each behind a buffer (``ECO_SLEW_BUFFER``)
@@ -891,28 +896,28 @@ at the group's centre. The swaps and buffers are listed in
 ``reports/5_eco_swaps.txt`` and ``reports/5_eco_buffers.txt`` and applied to
 the routed database as the router wrote it (``flow/eco_apply.tcl``), since
 extraction drops the router's patches from the session's database. The new
-cells are legalized with every other cell locked, the nets on them lose their
+cells are legalized with all other cells locked. The nets on them lose their
 wires and get guides from an incremental global route.
 
-Run on the whole database for a few nets, the detailed router still loads
-and checks every region in its incremental passes, which needed more than
-14 GB here. ``flow/eco_route.py`` therefore holds every routed net as a
-special net, whose shapes the router takes as fixed, routes the nets without
-wires, and gives the held nets their own wires and guides back unchanged.
+When it is run on the whole database for a few nets, the detailed router
+still loads and checks all regions in its incremental passes, which needed
+more than 14 GB here. ``flow/eco_route.py`` therefore holds each routed net as
+a special net, whose shapes the router takes as fixed, and routes the nets
+without wires. The held nets then get their wires and guides back unchanged.
 Nets with a wire on M1 or M2 within ``ECO_CELL_CLEARANCE_UM`` of a new cell
 are routed again as well, since a held wire over a new cell can short its
 pins. The pin access catalog is cleared before the route, because the
 router crashes at its end on new cells beside cells that still have theirs.
-The stage stops with an error if the router leaves a violation or a
-net without wire. It then extracts the new wires and reports timing
+The stage stops with an error if the router leaves a violation or a net
+without wire. It then extracts the new wires and reports timing
 (``reports/5_eco.txt``) and the electrical checks
 (``reports/5_eco_electrical.txt``).
 
 ``make views`` writes the hand-off views under ``FLOW_OUT/views``: the GDS
 with fill, an abstract LEF, the final netlist with and without taps and fill,
 the SDC of each mode, and for each sign-off corner (SS, TT and FF) a SPEF and
-a timing model. Each corner's SPEF is extracted with the platform's rules,
-as sign-off extracts it, and its model is written in a session with that
-corner's library and SPEF alone, from the functional constraints without the
+a timing model. The SPEF of each corner is extracted with the platform
+rules, as in sign-off. Its timing model is written in a session with only the
+library and SPEF of that corner, from the functional constraints without the
 input driving cell. The EJA integration notes give the figures that the
 parent needs.
