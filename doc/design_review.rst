@@ -175,7 +175,7 @@ Found during implementation
 ---------------------------
 
 These faults came out of the implementation runs rather than a review. Each
-row names the run that showed it.
+row names the check or stage that showed it.
 
 .. list-table::
    :header-rows: 1

@@ -143,13 +143,13 @@ Ports
      - in
      - 16
      - south
-     - shift_clk
+     - shift_clk, pclk for chain 15
      - chain inputs
    * - ``scan_out``
      - out
      - 16
      - south
-     - shift_clk
+     - shift_clk, pclk for chain 15
      - chain outputs, low until the chains are stitched
 
 Every output comes from a register. The inputs are registered at the edge too,

@@ -517,8 +517,8 @@ record it takes ``N`` and ``R`` from ``PATTERN`` and accumulates symbols
    Q_SUM[p]  = Q_SUM[p]  + q[k]       (16-bit, wraps)
 
 In the first repetition (``k < N``) the sums are written without being read,
-so they start from ``te`` and ``q``. Because ``N >= 32`` and ``R <= 256``, a
-sum never wraps (``256 * -128 = -32768``).
+so they start from ``te`` and ``q``. Each sum adds at most ``R <= 256`` values
+of 8 bits, and therefore stays within 16 bits (``256 * -128 = -32768``).
 
 The sums of 8 consecutive positions form one 256-bit word. Word ``w`` holds
 positions ``8w`` to ``8w + 7``, position ``8w + f`` in bits
@@ -571,7 +571,7 @@ three cases:
 ``GROUP`` must be 12 or more, because the settings of the record start are
 still on their way through the twelve stages until group 12 starts. Only one
 apply can be on its way at a time, and the registers refuse a second one until
-the group that carries the first has left P11.
+the group that carries the first has entered P11.
 
 An apply that loads at group ``G`` changes the settings of group ``G`` and of
 all later groups, in all units. The values are those that the registers hold
