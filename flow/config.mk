@@ -4,7 +4,7 @@
 # machine
 # Results repeat exactly only at the same thread counts.
 FLOW_THREADS = 6
-ROUTE_THREADS = 12
+ROUTE_THREADS = 14
 
 # synthesis
 CLOCK_PERIOD_PS = 1000

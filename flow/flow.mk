@@ -26,7 +26,7 @@ export ROUTING_ADJUSTMENTS DETAILED_ROUTE_ITERATIONS ROUTE_THREADS
 
 PINNED := taskset -c $(FLOW_CPUS)
 OPENROAD := $(PINNED) openroad -exit -no_splash -threads $(FLOW_THREADS)
-ROUTE_CPUS ?= 0-11
+ROUTE_CPUS ?= 0-13
 ROUTE_OPENROAD := taskset -c $(ROUTE_CPUS) openroad -exit -no_splash -threads $(ROUTE_THREADS)
 ROUTE_PYTHON := taskset -c $(ROUTE_CPUS) openroad -python -exit
 # OpenROAD reads a stage's main script line by line as it runs, so each stage runs a copy of
