@@ -155,3 +155,21 @@ uncertainty in.
      - 0
      - not routed
      - 23,884 (58%)
+   * - `clean-2 <clean-2.rst>`_
+     - 1da428a, clean checkout beside the specification's limits
+     - ``make signoff`` from an empty build folder, killed in detailed routing (out of memory)
+     - -19.8 at global route, as closure-1
+     - -154.7 at global route
+     - +5.6 at global route
+     - 0
+     - not routed
+     - as closure-1 at global route
+   * - `closure-2 <closure-2.rst>`_
+     - 155535b; global route taken from split-1
+     - detailed routing, cut off by a machine shutdown in the second optimization pass
+     - +2.0 at global route, as split-1
+     - 0
+     - +3.6 at global route, as split-1
+     - 0
+     - 2,308 router violations after the first optimization pass
+     - as split-1
