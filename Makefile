@@ -53,14 +53,15 @@ early-ci: ci-flow
 include flow/flow.mk
 
 # Whole sign-off: every flow stage from this checkout to GDS, the sign-off command in both
-# modes, and beside it the hand-off views and the project's own checks. It fails if any fails.
+# modes, and beside it the hand-off views, the integration figures and the project's own checks.
+# It fails if any fails.
 # SIGNOFF_ARGS adds options such as --record; SIGNOFF_OUT is the command's folder.
 SIGNOFF_OUT ?= build/signoff/eja
 SIGNOFF_ARGS ?=
 signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
 	@mkdir -p $(LOGS)
 	status=0; \
-	$(MAKE) -k views own-checks > $(LOGS)/views_checks.log 2>&1 & side=$$!; \
+	$(MAKE) -k views integration-figures own-checks > $(LOGS)/views_checks.log 2>&1 & side=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_OUT) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$side || status=1; \
 	cat $(LOGS)/views_checks.log; \

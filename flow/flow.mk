@@ -72,7 +72,7 @@ final_settings := VT_ORDER
 gds_files := $(FLOW_OUT)/6_final.odb flow/platform.tcl flow/gds.sh
 gds_settings := VT_ORDER MACRO_MASTER
 
-.PHONY: synth floorplan place cts grt route eco final gds views ci-flow floorplan-check early flow-clean FORCE
+.PHONY: synth floorplan place cts grt route eco final gds views integration-figures ci-flow floorplan-check early flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_OUT)/synth.v
@@ -112,6 +112,21 @@ $(VIEWS)/eja_%.lib $(VIEWS)/eja_%.spef: $(view_files) flow/views_timing.tcl cons
 $(VIEWS)/eja_%.sdc: constraints/eja_%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Figures of the integration notes from the views: at each corner the flat design with its SPEF,
+# then the corner's timing model in a parent of one instance, each in a session of its own
+# (flow/integration_figures.tcl; scripts/integration_figures.py makes the tables).
+FIGURES := $(FLOW_OUT)/integration
+integration-figures: $(foreach corner,$(VIEW_CORNERS),$(FIGURES)/flat_$(corner).txt $(FIGURES)/model_$(corner).txt)
+
+$(FIGURES)/flat_%.txt: $(view_files) $(VIEWS)/eja_%.spef flow/integration_figures.tcl constraints/eja_func.sdc
+	@mkdir -p $(FIGURES) $(LOGS)
+	FIGURE_VIEW=flat VIEW_CORNER=$* $(OPENROAD) $(call stage_script,flow/integration_figures.tcl) \
+	  > $(LOGS)/integration_flat_$*.log 2>&1 || { tail -30 $(LOGS)/integration_flat_$*.log; exit 1; }
+
+$(FIGURES)/model_%.txt: $(FIGURES)/flat_%.txt $(VIEWS)/eja_%.lib $(VIEWS)/eja.lef flow/integration_figures.tcl
+	FIGURE_VIEW=model VIEW_CORNER=$* $(OPENROAD) $(call stage_script,flow/integration_figures.tcl) \
+	  > $(LOGS)/integration_model_$*.log 2>&1 || { tail -30 $(LOGS)/integration_model_$*.log; exit 1; }
 
 # The CI part of the flow, in its own folder: synthesis through global placement (without
 # the timing-driven passes) and scan stitching, then the checks of constraints, macros,

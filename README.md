@@ -181,6 +181,22 @@ SDC of each mode), and runs the whole sign-off and the project's own checks
 routing-layer and Vt check of the routed design). It takes hours and is not
 part of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
+## Reference model
+
+`model/` holds the bit-exact Python reference model of the specification,
+which is part of the hand-off. To run it on a capture, put the capture in a
+case folder of its own (`input.hex` with its beats, `script.txt` with the
+register writes under which it was taken) and replay it with
+`eja_cases.Device`; once the folder also holds the block's output as
+`output.hex`, `python3 model/eja_model.py --check FOLDER` compares every
+group, register read and latency line with the model, and `--dump FOLDER`
+prints each group's internals. The EJA reference model notes
+(`model/README.rst`, sections Running a capture and How the bench compares)
+give the formats. The bench does not run the model: it plays the case
+folders in `tests/cases/`, which `model/make_cases.py` writes from the model,
+and compares every group that leaves `m_axis` and every register read with
+them, an unknown bit failing as a wrong one.
+
 ## Hand-off views
 
 `make views` writes the views for chip integration from the final routed
@@ -202,6 +218,15 @@ power and time the block.
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 extraction, as the sign-off's do. Each timing model is written in a session
 with its corner's library and SPEF alone.
+
+`make integration-figures` (also part of `make signoff`) measures, at each
+corner in sessions of its own, the clock arrival at the port registers and
+the macros on the final database with its SPEF, and the slack at every port
+both flat and with the timing model in a parent of one instance, under the
+same port delays (`build/flow/integration/`). `python3
+scripts/integration_figures.py --run RUN --commit COMMIT --out
+doc/integration_figures.rst` turns them and the models' arcs into the tables
+that the integration notes include.
 
 ## Tools
 
