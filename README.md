@@ -46,6 +46,18 @@ signoff-2, under which nothing fails any more, so they were removed. The
 project's own checks pass on closure-1's final design. Routed setup came out
 3.3 ps better than global route (clean-1: 60.8 ps worse).
 
+Since closure-1, the clock-tree stage cuts an oversized clock gate's
+registers at the widest gap between them, and the hold repair at global
+route keeps 40 ps of setup slack on the paths it buffers (run split-1,
+`runs/split-1.rst`, judged at global route from closure-1's placement): the
+farthest register from its clock driver went from 101.9 to 65.0 um, the TT
+clock slew estimate on placement parasitics from 77.8 to 44.4 ps, and setup
+at global route from -19.8 to +2.0 ps. That flow has not been routed to the
+end: a clean run of commit 1da428a was stopped in detailed routing when it
+ran out of memory (run clean-2), and a detailed route of split-1 was cut off
+by a machine shutdown (run closure-2). The clock-slew row was taken off
+`signoff/pending` for the next clean run.
+
 What is left for sign-off is a `make signoff` from an empty build folder of
 the current commit, beside the specification's limits so that the lock check
 compares; it takes about five hours. Closure-1 gives no figure for the
@@ -95,19 +107,15 @@ cannot meet the throughput target, so the design stays at 8 lanes
   beside the specification's limits, then `signoff run --release` on it.
   Closure-1's figures come from a run whose first four stages were reused
   and whose sign-off (signoff-3) covered slack, clocks and electrical only.
-- Clock slew at TT, 66.2 ps at `loop_phase[4]_reg` against 60 ps
-  (signoff-3, on `signoff/pending`). The register hangs on a leaf net of the
-  timing loop's gated clock about 100 um from the net's driver, clustered
-  with eight resampler registers on the far side. The tree stage gives a
-  register left on a trunk net a buffer of its own, but not one far out on a
-  leaf net.
-- Hold repair at global route works on placement parasitics and put a hold
-  buffer at the output of each bank's write-phase register, ahead of the
-  whole mask tree. On global-route parasitics that path has 41 ps less setup
-  slack than the repair saw, so setup fell from -6.1 to -19.8 ps at global
-  route, routed at -16.5 ps, and the ECO's three flavour swaps left +0.2 ps
-  at SS (closure-1). The next run gives the hold repair a setup margin that
-  covers the difference.
+- Clock slew at TT, 66.2 ps at `loop_phase[4]_reg` against 60 ps in
+  signoff-3 (closure-1). The register hung on a leaf net of the timing
+  loop's gated clock about 100 um from the net's driver, because the gate
+  split halved the gate's registers at the median. The split now cuts at the
+  widest gap (split-1: 65.0 um, estimate 44.4 ps); no routed figure yet.
+- Setup lost to the hold repair at global route (-6.1 to -19.8 ps on
+  closure-1, +0.2 ps at SS after the ECO). The hold repair now keeps 40 ps
+  of setup slack (split-1: +2.0 ps at global route after hold repair, TNS 0);
+  no routed figure yet.
 - Three of the window's five port-gate copies reach only the mean arrival
   (-1.1 to +0.8 ps) instead of 10 ps ahead of it, because no ungated net
   within 60 um arrives early enough through a tap buffer. The sample inputs
