@@ -909,9 +909,22 @@ are routed again as well, since a held wire over a new cell can short its
 pins. The pin access catalog is cleared before the route, because the
 router crashes at its end on new cells beside cells that still have theirs.
 The stage stops with an error if the router leaves a violation or a net
-without wire. It then extracts the new wires and reports timing
-(``reports/5_eco.txt``) and the electrical checks
-(``reports/5_eco_electrical.txt``).
+without wire.
+
+The router does not apply every spacing rule between a routed net and a
+held wire (a corner-spacing conflict on M3 went unseen in run clean-3), so
+the route runs in rounds (``flow/eco_rounds.py``). After each round a
+session of its own reads the round's database, where all nets are regular
+routed nets again, and runs the router's rule checker
+(``flow/eco_check.tcl``) on the area of each net that the ECO routed,
+widened by ``ECO_CHECK_MARGIN_UM``. The nets of each marker that names a
+rerouted net are routed again together in the next round, held neighbours
+included. Markers that name no rerouted net come from wires cut at an area's
+edge and are listed only. The stage stops with an error if a marker on a
+rerouted net is left after ``ECO_CHECK_ROUNDS`` rounds
+(``reports/5_eco_check.rpt``). It then extracts the new wires and reports
+timing (``reports/5_eco.txt``) and the electrical checks
+(``reports/5_eco_electrical.txt``, ``flow/eco_timing.tcl``).
 
 ``make views`` writes the hand-off views under ``FLOW_OUT/views``: the GDS
 with fill, an abstract LEF, the final netlist with and without taps and fill,

@@ -86,6 +86,11 @@ ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
 # ECO: nets with a wire on M1 or M2 this close to a new cell are routed again with its nets
 ECO_CELL_CLEARANCE_UM = 0.1
+# After the ECO's route, the router's rule checker looks at each rerouted net's area widened by
+# this margin, and the nets of a marker are routed again together, for at most this many rounds
+# in all (the held wires are fixed shapes to the router, which misses some spacing rules to them).
+ECO_CHECK_MARGIN_UM = 1.0
+ECO_CHECK_ROUNDS = 3
 
 # routing
 # Signals on M2 to M7, clocks from M4 up. The share of tracks that global routing leaves free

@@ -1,4 +1,8 @@
-"""Detailed route of the nets that the ECO touched, with every other wire held as routed."""
+"""One round of the ECO's detailed route: the nets without wires are routed with every other
+wire held as routed. Run by flow/eco_rounds.py with ECO_ROUTE_ROUND, ECO_ROUTE_IN and
+ECO_ROUTE_OUT (databases), ECO_ROUTE_RELEASE (nets to route again, one a line, from the markers
+of the last round's rule check), and ECO_ROUTE_NETS and ECO_ROUTE_BOXES (written: the nets routed
+in this round and the areas for the rule check)."""
 import os
 import sys
 import time
@@ -12,7 +16,7 @@ from wire_shapes import wire_shapes
 out = os.environ["FLOW_OUT"]
 tech = openroad.Tech()
 design = openroad.Design(tech)
-design.readDb(f"{out}/5_eco_placed.odb")
+design.readDb(os.environ["ECO_ROUTE_IN"])
 block = design.getBlock()
 
 
@@ -65,16 +69,19 @@ def near_new_cell(shapes):
     return False
 
 
-held = []
-released = []
-shape_count = 0
-if unrouted_nets():
+def hold_routed_nets(release, beside_new_cells):
+    """Makes every routed net special, with its shapes copied into a special wire, except those
+    named in release and, with beside_new_cells, the nets near a new cell, whose wires are
+    removed."""
+    held = []
+    released = []
+    shape_count = 0
     for net in block.getNets():
         wire = net.getWire()
         if net.isSpecial() or wire is None:
             continue
         shapes = wire_shapes(wire)
-        if near_new_cell(shapes):
+        if net.getName() in release or (beside_new_cells and near_new_cell(shapes)):
             odb.dbWire.destroy(wire)
             released.append(net.getName())
             continue
@@ -92,15 +99,25 @@ if unrouted_nets():
         wire.detach()
         net.setSpecial()
         held.append((net, wire, special_wire, guides))
-to_route = unrouted_nets()
-tcl(f'utl::info FLW 53 "{len(to_route)} nets to route, {len(released)} of them beside new cells,'
-    f' {len(held)} nets held with {shape_count} shapes"')
+    return held, released, shape_count
+
+
+def release_held_nets(held):
+    for net, wire, special_wire, guides in held:
+        odb.dbSWire.destroy(special_wire)
+        net.clearSpecial()
+        wire.attach(net)
+        for layer, via_layer, box, congested, jumper, connected in guides:
+            guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
+            guide.setIsJumper(jumper)
+            guide.setIsConnectedToTerm(connected)
+
 
 # pin access
 # The new cells have no pin access index, and the router's writer crashes at its end
 # (dbITerm::setAccessPoint) on a catalog that mixes them with the routed cells' entries. The
 # catalog is cleared, and the router finds pin access for every cell again.
-if to_route:
+def clear_pin_access():
     masters = {}
     slots = 0
     for inst in block.getInsts():
@@ -115,47 +132,57 @@ if to_route:
     for access_point in block.getAccessPoints():
         odb.dbAccessPoint.destroy(access_point)
 
-# detailed route
-violations = 0
-route_seconds = 0
-if to_route:
-    tcl(f"set_routing_layers -signal {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}"
-        f" -clock {os.environ['MIN_CLOCK_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}")
-    start = time.time()
-    tcl(f"detailed_route -output_drc {out}/reports/5_eco_drc.rpt -output_maze {out}/logs/5_eco_maze.log"
-        f" -droute_end_iter {os.environ['DETAILED_ROUTE_ITERATIONS']} -or_seed 1 -verbose 1")
-    route_seconds = time.time() - start
-    violations = int(tcl("detailed_route_num_drvs"))
+
+# detailed route of the nets without wires, with every other routed net held
+def route_round(number, release):
+    if number == 1 and not unrouted_nets():
+        return [], 0, 0
+    held, released, shape_count = hold_routed_nets(release, number == 1)
+    to_route = unrouted_nets()
+    tcl(f'utl::info FLW 53 "round {number}: {len(to_route)} nets to route, {len(released)} of them released'
+        f' (beside new cells or in a marker), {len(held)} nets held with {shape_count} shapes"')
+    violations = 0
+    seconds = 0
+    if to_route:
+        clear_pin_access()
+        tcl(f"set_routing_layers -signal {os.environ['MIN_ROUTING_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}"
+            f" -clock {os.environ['MIN_CLOCK_LAYER']}-{os.environ['MAX_ROUTING_LAYER']}")
+        start = time.time()
+        tcl(f"detailed_route -output_drc {out}/reports/5_eco_drc.rpt -output_maze {out}/logs/5_eco_maze.log"
+            f" -droute_end_iter {os.environ['DETAILED_ROUTE_ITERATIONS']} -or_seed 1 -verbose 1")
+        seconds = time.time() - start
+        violations = int(tcl("detailed_route_num_drvs"))
+    release_held_nets(held)
+    return to_route, violations, seconds
+
+
+# areas for the rule check
+# The router takes a held wire as a fixed shape and does not apply every spacing rule to it:
+# on clean-3 a rerouted net's M3 wire ended at a corner-spacing distance from a held net's
+# wire, and the router counted no violation. flow/eco_rounds.py therefore runs the router's
+# rule checker in a session of its own on each rerouted net's area, widened by a margin.
+def net_box(name, margin):
+    wire = block.findNet(name).getWire()
+    shapes = [box for _, _, box, _ in wire_shapes(wire)]
+    return (min(b[0] for b in shapes) - margin, min(b[1] for b in shapes) - margin,
+            max(b[2] for b in shapes) + margin, max(b[3] for b in shapes) + margin)
+
+
+number = int(os.environ["ECO_ROUTE_ROUND"])
+release = set()
+if os.environ.get("ECO_ROUTE_RELEASE"):
+    with open(os.environ["ECO_ROUTE_RELEASE"]) as source:
+        release = {line.strip() for line in source if line.strip()}
+to_route, violations, route_seconds = route_round(number, release)
 left = unrouted_nets()
-
-for net, wire, special_wire, guides in held:
-    odb.dbSWire.destroy(special_wire)
-    net.clearSpecial()
-    wire.attach(net)
-    for layer, via_layer, box, congested, jumper, connected in guides:
-        guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
-        guide.setIsJumper(jumper)
-        guide.setIsConnectedToTerm(connected)
-
-tcl(f'utl::info FLW 51 "ECO detailed route: {route_seconds:.0f} s, {violations} violations,'
+tcl(f'utl::info FLW 51 "ECO detailed route, round {number}: {route_seconds:.0f} s, {violations} violations,'
     f' {len(left)} signal nets without wires"')
 if violations or left:
     tcl(f'utl::error FLW 52 "the ECO\'s detailed route left {violations} violations and {len(left)} signal nets'
         f' without wires {" ".join(left)}"')
-design.writeDb(f"{out}/5_eco.odb")
-
-# timing on the new wires
-tcl("""
-source flow/common.tcl
-read_timing_views {slow SS fast FF}
-set ::clock_tree_built 1
-read_constraints
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/5_eco.spef
-}
-report_stage 5_eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/5_eco_electrical.txt
-""")
+margin = int(float(os.environ["ECO_CHECK_MARGIN_UM"]) * block.getDbUnitsPerMicron())
+with open(os.environ["ECO_ROUTE_NETS"], "w") as nets, open(os.environ["ECO_ROUTE_BOXES"], "w") as boxes:
+    for name in to_route:
+        nets.write(name + "\n")
+        boxes.write(" ".join(str(v) for v in net_box(name, margin)) + "\n")
+design.writeDb(os.environ["ECO_ROUTE_OUT"])
