@@ -72,7 +72,7 @@ First review
        same cycle through one gate and a buffer tree. A registered copy feeds
        ``advance``.
      - ``lms`` with stalls, ``patterns``; east port setup at SS in sign-off
-       run signoff-2
+       run signoff-4
    * - R7
      - A freeze that crosses from ``pclk`` at some core cycle lands about
        1,000 groups earlier in a run with bubbles than in one without, and a
@@ -103,17 +103,17 @@ First review
        1,064 macro inputs at the fast corner.
      - medium
      - The macros are clocked about 50 ps ahead of their channel registers.
-     - In run clean-1 the macros are clocked 44 to 53 ps ahead of their
+     - In run clean-3 the macros are clocked 47 to 60 ps ahead of their
        channel registers (``reports/3_macro_clock.txt``) and the whole block
-       took 2,825 hold buffers. Sign-off run signoff-2 found no hold miss at
-       any macro input at FF.
+       took 3,338 hold buffers at global route and one in the ECO. Sign-off
+       run signoff-4 found no hold miss at any macro input at FF.
    * - R11
      - The port budgets left out the driver, setup and clock-to-output, and a
        full-adder chain cannot fit an 8-level tree in one cycle.
      - low
      - Budgets restated (west input about 250 ps inside the block, east about
        425 ps) and the trees built from XOR-based 4:2 compressors.
-     - port paths and FFE stages at SS in sign-off run signoff-2 (setup
+     - port paths and FFE stages at SS in sign-off run signoff-4 (setup
        passes)
 
 Second review

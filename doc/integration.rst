@@ -7,14 +7,17 @@ channel. It takes samples from the capture memory controller on its west
 edge, sends decisions and timing errors to the histogram block on its east
 edge, and has APB, scan, clocks and resets on its south edge.
 
-All figures come from run clean-1. Figures marked signoff-2 are from its
-sign-off run (run records Clean run 1 and Sign-off 2: clean run 1). The
-others were measured on the hand-off views that ``make views`` wrote from
-clean-1's final database, or in OpenROAD sessions on that database with the
-views' SPEF. The block is not signed off. Two sign-off items are open in
-signoff-2. Hold at FF misses by 1.9 ps at ``s_axis_tdata[11]`` and by 1.3 ps
-at ``s_axis_tdata[7]`` (see Clocks and port budgets), and 22 load pins of one
-internal net are over the 320 ps slew limit at FF (12 at TT).
+All figures come from run clean-3, a ``make signoff`` of commit 6aef9ae from
+an empty build folder (run records Clean run 3 and Sign-off 4: clean run 3).
+Figures marked signoff-4 are from its sign-off run. The tables of clock
+insertion delay, of the timing models' arcs and of the models against flat
+timing were measured by ``make integration-figures`` on clean-3's hand-off
+views and written by ``scripts/integration_figures.py``. The block is not
+signed off: signoff-4 failed one item, a corner-spacing marker on M3 that
+the ECO's route left between two signal nets inside the block. Every timing,
+slew, clock, IR, DRC and LVS item passed at SS, TT and FF in both modes, so
+the figures below stand as they are for these views; the views that are
+handed off come from the run that signs off.
 
 Outline and orientation
 -----------------------
@@ -133,27 +136,28 @@ exactly on those of the block. The sign-off fed the block over the whole of its
 M9 straps.
 
 The static IR-drop limit is 2% per rail, shared between the block and the
-parent, since their drops add. The block uses 1.10% (7.7 mV at 0.70 V) in
-signoff-2, fed ideally at its M9 straps with the workload's power. That
-leaves 0.90% (6.3 mV) per rail for the parent's grid from its supply to the
-block's straps, including the drop along each strap between the parent's
-vias. The sign-off of the block alone holds it to the whole 2%. A later run
-can therefore take a larger share, and the share of the parent must be read
-again from the run that is handed off.
+parent, since their drops add. The block uses 1.10% (7.7 mV at 0.70 V) on
+VDD and 1.01% (7.1 mV) on VSS in signoff-4, worst at bank 3's macro, fed
+ideally at its M9 straps with the workload's power. That leaves 0.90%
+(6.3 mV) on VDD for the parent's grid from its supply to the block's straps,
+including the drop along each strap between the parent's vias. The sign-off
+of the block alone holds it to the whole 2%. A later run can therefore take
+a larger share, and the share of the parent must be read again from the run
+that is handed off.
 
-.. list-table:: Power at 1.0 GHz in the workload, TT (signoff-2)
+.. list-table:: Power at 1.0 GHz in the workload, TT (signoff-4)
    :header-rows: 1
 
    * - Item
      - Power (mW)
    * - Total, one copy (estimate)
-     - 49.6
+     - 49.8
    * - The four macros (estimate)
      - 35.3
    * - Clock network
-     - 7.2
+     - 7.4
    * - Leakage
-     - 0.86
+     - 0.87
 
 The total and the macro figure are estimates. The macros have a typical-only
 Liberty view and no characterized power, and the sign-off adds an assumed
@@ -185,42 +189,17 @@ south edge, and the macros are clocked about 50 ps ahead of the registers in
 their channels. The insertion delays below count from the clock port with
 the ``BUFx4_ASAP7_75t_R`` driver of the block's constraints, on the view's
 SPEF and with 5% OCV. Each entry gives the mean over the group, and in
-parentheses the earliest early and the latest late arrival.
+parentheses the earliest early and the latest late arrival. The port
+registers are the flip-flops that the west inputs reach and those that drive
+the east outputs and ``s_axis_tready``.
 
-.. list-table:: Clock insertion delay in ps (clean-1 final database)
-   :header-rows: 1
-
-   * - Clock pins
-     - SS
-     - TT
-     - FF
-   * - West input registers (133)
-     - 289 (249 to 318)
-     - 218 (186 to 240)
-     - 179 (152 to 198)
-   * - ``s_axis_tready`` register
-     - 277
-     - 209
-     - 172
-   * - East output registers (90)
-     - 291 (248 to 334)
-     - 219 (185 to 252)
-     - 181 (151 to 208)
-   * - Macros, mean of each
-     - 227 to 236
-     - 175 to 179
-     - 147 to 150
-   * - Mean over all core_clk registers (signoff-2)
-     - 291.4
-     - 218.3
-     - 178.9
-   * - Mean over all pclk registers (signoff-2)
-     - 69.7
-     - 51.6
-     - 41.9
+.. include:: integration_figures.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
 
 Each port budget counts from the mean clock arrival at the registers of the
-block, given in the last two rows above. A budget is what the parent may use
+block, given in the last two rows above (as the sign-off command computes it
+for the block's constraints). A budget is what the parent may use
 on its side of the pin. In the constraints of the block, all ports are driven
 by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 
@@ -250,11 +229,11 @@ by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
      - shift clock, pclk for chain 15
      - 4.0 ns each way
 
-The two open hold misses lie on the minimum of the west budget. With the
-data changing exactly at the mean arrival, as the sign-off counts it,
-``s_axis_tdata[11]`` and ``[7]`` miss hold by 1.9 ps and 1.3 ps at FF
-(signoff-2). Until the misses are closed inside the block, the parent must
-hold those two inputs at least 2 ps past the mean arrival at FF.
+With the data changing exactly at the mean arrival, as the sign-off counts
+it, every port path meets hold at FF in signoff-4. The five worst hold paths
+of core_clk there are register paths from +5.0 to +6.5 ps, so each west input
+and ``m_axis_tready`` has at least +6.5 ps, and the worst APB inputs have
++12.6 ps on pclk.
 
 Timing models
 -------------
@@ -263,79 +242,41 @@ The Liberty models describe mode func at SS, TT and FF. Each was written in
 a session with only the library and SPEF of its corner, which gives the fast
 model the fast clock-to-output. No input driving cell was set, and the arcs
 start at a sharp edge on the pin. They list ``VDD`` and ``VSS`` as pins
-without arcs. Setup and hold are given for the larger of rise and fall, and
-clock-to-output at the 5 fF load.
+without arcs. The table gives setup and hold for the larger of rise and
+fall and clock-to-output for the larger of the two at the 5 fF load, each at
+the smallest input transition of its table.
 
-.. list-table:: Arcs of the Liberty models in ps (clean-1 final database)
-   :header-rows: 1
-
-   * - Arc
-     - SS
-     - TT
-     - FF
-   * - ``core_clk`` clock tree path, min and max (rise)
-     - 193, 294
-     - 155, 227
-     - 133, 191
-   * - Setup at the west inputs
-     - -140 to -31
-     - -119 to -27
-     - -107 to -22
-   * - Hold at the west inputs
-     - 132 to 204
-     - 114 to 156
-     - 110 to 137
-   * - Setup and hold at ``m_axis_tready``
-     - 24, 135
-     - -3, 116
-     - -17, 106
-   * - Clock to ``s_axis_tready``
-     - 441 to 448
-     - 329 to 331
-     - 265
-   * - Clock to the east outputs
-     - 374 to 438
-     - 280 to 324
-     - 225 to 261
+.. include:: integration_figures.rst
+   :start-after: .. begin arcs
+   :end-before: .. end arcs
 
 Flat timing of the parent, with the block's netlist and SPEF, sees less hold
-slack at the block's ports than the models do. We timed the block both ways
-under the same constraints (port delays set against the clock source, the
-``BUFx4_ASAP7_75t_R`` driver and 5 fF on each port), once flat and once as
-its Liberty model in a one-instance parent. The models read hold higher than
-flat timing by the amounts below.
+slack at the block's ports than the models do. ``make integration-figures``
+times the block both ways under the same constraints (the functional ones
+with every port delay set against the clock source, the
+``BUFx4_ASAP7_75t_R`` driver and 5 fF on each port), once flat with the
+view's SPEF and the 5% OCV derates, and once as its Liberty model in a
+one-instance parent, whose arcs already hold the derates. The models read
+hold and setup slack higher than flat timing by the amounts below, port by
+port.
 
-.. list-table:: Hold slack of the models over flat timing in ps (clean-1 final database)
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin hold-excess
+   :end-before: .. end hold-excess
 
-   * - Ports
-     - SS
-     - TT
-     - FF
-   * - West inputs
-     - 20 to 25
-     - 12 to 16
-     - 9 to 11
-   * - ``s_axis_tready``
-     - 25
-     - 20
-     - 17
-   * - East outputs
-     - 18 to 31
-     - 15 to 25
-     - 13 to 21
-   * - ``m_axis_tready``
-     - 24
-     - 15
-     - 10
+.. include:: integration_figures.rst
+   :start-after: .. begin setup-excess
+   :end-before: .. end setup-excess
 
 A parent that closes its paths to the block against the models must
-therefore keep a hold margin of 32 ps at SS, 25 ps at TT and 22 ps at
-FF on all port paths of core_clk, on top of the 2 ps for the two open west
-inputs at FF, or time those paths flat. On setup the models read up to 21 ps
-more slack than flat timing at the inputs (SS) and 5 to 8 ps less at the
-outputs. The parent therefore keeps 21 ps of setup margin on its input paths
-as well.
+therefore keep, on all port paths of core_clk, the hold margin below at each
+corner, or time those paths flat. On setup the models read more slack than
+flat timing by the amounts above, and the parent keeps the largest of them
+as setup margin on its paths to and from the block as well.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin hold-margin
+   :end-before: .. end hold-margin
 
 Resets
 ------
@@ -364,7 +305,7 @@ Scan is full, with 16 chains. Chains 0 to 14 hold the core_clk flip-flops,
 No chain mixes clocks. The ``scan_in`` and ``scan_out`` pins of a chain are
 placed side by side on the south edge.
 
-.. list-table:: Chain lengths (clean-1)
+.. list-table:: Chain lengths (clean-3)
    :header-rows: 1
 
    * - Chains

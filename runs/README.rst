@@ -173,3 +173,12 @@ uncertainty in.
      - 0
      - 2,308 router violations after the first optimization pass
      - as split-1
+   * - `clean-3 <clean-3.rst>`_, `signoff-4 <signoff-4.rst>`_
+     - 6aef9ae, clean checkout beside the specification's limits
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder: GDS, views, whole sign-off, own checks
+     - +5.6 at SS after the ECO (+5.6 routed, +2.0 at global route)
+     - 0
+     - +5.0 at FF after the ECO (+1.1 routed; 3,338 hold buffers and 1 from the ECO)
+     - 0
+     - 0 router violations after 7 passes; sign-off routing check: 1 corner-spacing marker on M3 from the ECO's route (SIGNOFF FAIL, 27 checks pass)
+     - 23,884 (58%)

@@ -3,16 +3,16 @@ eja,bench_cdr_latency_cycles,14
 eja,bench_symbols_per_cycle,7.9702
 eja,bench_symbols_per_cycle_n127,7.8992
 eja,bench_symbols_per_cycle_n33,7.9012
-eja,cell_area_um2,12464.7
+eja,cell_area_um2,12586
 eja,core_area_um2,41146.1
 eja,die_area_um2,42965.9
 eja,excepted_endpoints,700
 eja,exceptions,22
-eja,hold_slack_ns,-0.001854
+eja,hold_slack_ns,0.005018
 eja,max_delays_ns,11
 eja,period_ns,1
-eja,power_mw,49.5683
-eja,setup_slack_ns,0.001618
+eja,power_mw,49.7885
+eja,setup_slack_ns,0.005572
 eja,synth_cells,85369
-eja,timed_endpoints,34202
-eja,wire_length_um,554653
+eja,timed_endpoints,34214
+eja,wire_length_um,572406

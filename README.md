@@ -12,88 +12,68 @@ sums of timing error and equalized sample over a repeating pattern of up to
 The block is hardened flat on ASAP7 at 1.0 GHz and placed four times on the
 chip.
 
-![Routed design, run closure-1](runs/routed-closure-1.png)
+![Routed design, run clean-3](runs/routed-clean-3.png)
 
-The routed design of run closure-1 (cells only; fill and wires are not
-drawn): the four macros (dark grey) stand in a row on the north edge, with
-the averager's registers (dark red) in the two channels and under the row.
-Flip-flops are coloured by unit: window orange, resampler yellow, CTLE green,
-FFE light blue, DFE vermilion, LMS pink, timing loop blue, output purple,
-registers and APB black. Other cells are light grey.
+The routed design of run clean-3 at commit 6aef9ae (cells only; fill and
+wires are not drawn): the four macros (dark grey) stand in a row on the
+north edge, with the averager's registers (dark red) in the two channels and
+under the row. Flip-flops are coloured by unit: window orange, resampler
+yellow, CTLE green, FFE light blue, DFE vermilion, LMS pink, timing loop
+blue, output purple, registers and APB black. Other cells are light grey.
 
 ## Status
 
-Not signed off. The last whole sign-off is run signoff-2 on clean-1, the
-only run so far of `make signoff` from an empty build folder
-(`runs/clean-1.rst`, `runs/signoff-2.rst`). It passed 24 checks and left
-hold at FF (-1.9 ps at two `s_axis_tdata` inputs) and slew at TT and FF (the
-loads of one 72-load net) open.
+Not signed off, and release 1.0 has not been made. The last whole sign-off
+is run signoff-4 (`runs/signoff-4.rst`) of run clean-3 (`runs/clean-3.rst`):
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder, in a clean
+checkout of commit 6aef9ae beside the specification's limits. It ended
+SIGNOFF FAIL: 27 checks pass, with setup, hold, slew, clock slew, skew, IR,
+DRC, LVS, bench, coverage, mutants and gate-level simulation met at SS, TT
+and FF in both modes, and the routing check fails at one corner-spacing
+marker on M3. The project's own checks pass on clean-3's final design.
 
-Run closure-1 (`runs/closure-1.rst`) routed the flow of commit f54dcac with
-the ECO stage of commit aa471b0: port clock gates hung ahead of the mean
-arrival, 10 ps more hold margin on the sample inputs, the fanout cap at
-placement and in the tree stage only, coupling-aware M5 and M6 capacitance at
-global route, and an ECO that adds buffers and routes only their nets. Its
-first four stages came from clean-1's build folder with matching stamps, so
-it is not a clean run. `signoff run --only slack,clocks,electrical` on its
-final database (run signoff-3) passes every setup, hold and slew item at
-SS, TT and FF in both modes: setup +0.2 ps at SS, hold +4.6 ps at FF (the
-sample inputs +13.1 ps, against -1.9 ps in signoff-2), no pin over its slew
-limit. Its clocks check fails at one clock pin, `loop_phase[4]_reg` at 66.2 ps
-of slew at TT against 60 ps, a register far out on a leaf net, which now
-stands on `signoff/pending`. Its other failures are the three pending rows of
-signoff-2, under which nothing fails any more, so they were removed. The
-project's own checks pass on closure-1's final design. Routed setup came out
-3.3 ps better than global route (clean-1: 60.8 ps worse).
+The marker lies between a net that the ECO routed again beside its one new
+hold buffer and a neighbouring net that it held unchanged; the ECO's router
+does not apply every spacing rule to held wires. The ECO's route now runs
+the router's rule checker around every net it rerouted and routes the nets
+of each marker again together (`ECO_CHECK_MARGIN_UM`, `ECO_CHECK_ROUNDS`),
+failing the stage on a marker that is left. Run closure-3 tries that stage
+on clean-3's routed database; the figures below are clean-3's. Signing off
+takes a clean run of the commit that carries the fix (about 4 h 30 min
+beside the specification's limits) and then `signoff run --release`.
 
-Since closure-1, the clock-tree stage cuts an oversized clock gate's
-registers at the widest gap between them, and the hold repair at global
-route keeps 40 ps of setup slack on the paths it buffers (run split-1,
-`runs/split-1.rst`, judged at global route from closure-1's placement): the
-farthest register from its clock driver went from 101.9 to 65.0 um, the TT
-clock slew estimate on placement parasitics from 77.8 to 44.4 ps, and setup
-at global route from -19.8 to +2.0 ps. That flow has not been routed to the
-end: a clean run of commit 1da428a was stopped in detailed routing when it
-ran out of memory (run clean-2), and a detailed route of split-1 was cut off
-by a machine shutdown (run closure-2). The clock-slew row was taken off
-`signoff/pending` for the next clean run.
-
-What is left for sign-off is a `make signoff` from an empty build folder of
-the current commit, beside the specification's limits so that the lock check
-compares; it takes about five hours. Closure-1 gives no figure for the
-other 24 checks of the whole sign-off (DRC, LVS, IR, power, bench, and the
-rest), which were last run in signoff-2. The RTL is frozen (commit 213cd4d)
-and the outline is fixed from 54% starting utilization; the die area
-(42,966 um2) is now one of the locked limits (at most 42,970 um2).
+The RTL is frozen (commit 213cd4d) and the outline is fixed from 54%
+starting utilization; the die area (42,966 um2) is one of the locked limits
+(at most 42,970 um2).
 
 Figures below come from the runs and commits named in the last column. Run
 records are in `runs/`.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9702 | signoff-2 bench, 213cd4d |
-| CDR loop latency (workload, worst case at the ports) | at most 16 cycles | 14 | signoff-2 bench, 213cd4d |
-| Throughput at pattern lengths 33 and 127 | at least 7.8 | 7.9012 and 7.8992 | signoff-2 bench, 213cd4d |
-| Bench runs against the model | all pass | 14 of 14 items | signoff-2 |
-| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-2 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | signoff-2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors proved to change no reachable state (`make mutant-proof`) | signoff-2, 17d882f |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff-2 |
-| Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | closure-1 final, `make own-checks` |
-| Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (505 to 522 flops, and 97) | closure-1 final, `make own-checks` |
-| Outline | 1.6:1, 54% starting utilization; die at most 42,970 um2 | 256.554 x 160.38 um core (1.600:1, 54.0%), die 42,966 um2 | synthesis at 213cd4d |
-| Utilization | 54% at the start | 58.0% routed (cells, taps and macros, fill not counted) | closure-1 final, `scripts/check_floorplan.py` |
-| SLVT share | at most 35% of cells | 19.2% of 89,855 cells | closure-1 final, `scripts/check_floorplan.py` |
-| Setup at 1.0 GHz, SS, extracted | no negative slack | +0.2 ps (-16.5 ps before the ECO); signoff-2 on clean-1: +1.6 ps | signoff-3 (closure-1, f54dcac with the ECO of aa471b0) |
-| Hold, FF, extracted, both modes | no negative slack | +4.6 ps, the sample inputs +13.1 ps (+4.3 ps before the ECO); signoff-2 on clean-1: -1.9 ps | signoff-3 (closure-1) |
-| Slew | Liberty's 320 ps | none over at SS, TT or FF (worst 301.0 ps at SS, 226.5 ps at FF); signoff-2 on clean-1: 22 pins over at FF | signoff-3 (closure-1) |
-| Clock slew at the registers | at most 60 ps | 66.2 ps at TT, one pin over (`loop_phase[4]_reg`); clock skew 65.6 ps, port-register skew 36.9 ps (limit 50); signoff-2 on clean-1: 53.9, 58.9 and 32.6 ps | signoff-3 (closure-1) |
-| Global-route overflow | none | 0 | clean-1, closure-1 |
-| Detailed route | no violation | 0 after 7 iterations, and 0 after the ECO's route of its own nets; sign-off routing check passes in signoff-2 | closure-1, signoff-2 |
-| DRC and LVS | no class of error beyond a stock block's | pass | signoff-2 |
-| Static IR drop | at most 2% per rail | 1.10% (7.7 mV), fed over the M9 supply pins | signoff-2 |
-| Power (workload, 1.0 GHz) | reported | 49.6 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.2 mW clock, 0.86 mW leakage (TT) | signoff-2 |
-| Sign-off | SIGNOFF PASS | not signed off. signoff-3 (slack, clocks, electrical on closure-1): slack and electrical pass every item, clocks fail at one pin; signoff-2 (whole sign-off on clean-1): 24 checks pass | signoff-3, signoff-2 |
+| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9702 | signoff-4 bench, 6aef9ae |
+| CDR loop latency (workload, worst case at the ports) | at most 16 cycles | 14 | signoff-4 bench, 6aef9ae |
+| Throughput at pattern lengths 33 and 127 | at least 7.8 | 7.9012 and 7.8992 | signoff-4 bench, 6aef9ae |
+| Bench runs against the model | all pass | 14 of 14 items | signoff-4, 6aef9ae |
+| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-4, 6aef9ae |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (327 of 328) | signoff-4, 6aef9ae |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors proved to change no reachable state (`make mutant-proof`) | signoff-4, 6aef9ae |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff-4, 6aef9ae |
+| Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | clean-3, `make own-checks`, 6aef9ae |
+| Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (505 to 522 flops, and 97) | clean-3, `make own-checks`, 6aef9ae |
+| Outline | 1.6:1, 54% starting utilization; die at most 42,970 um2 | 256.554 x 160.38 um core (1.600:1, 54.0%), die 42,966 um2 | signoff-4, 6aef9ae |
+| Utilization | 54% at the start | 58.0% routed (cells, taps and macros, fill not counted) | clean-3 final, `scripts/check_floorplan.py`, 6aef9ae |
+| SLVT share | at most 35% of cells | 19.0% of 90,063 cells | clean-3 final, `scripts/check_floorplan.py`, 6aef9ae |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | +5.6 ps (+5.6 ps routed before the ECO, +2.0 ps at global route) | signoff-4 (clean-3), 6aef9ae |
+| Hold, FF, extracted, both modes | no negative slack | +5.0 ps (+1.1 ps routed before the ECO) | signoff-4 (clean-3), 6aef9ae |
+| Slew and capacitance | Liberty's 320 ps and 23.04 fF | none over at SS, TT or FF (worst slew 269.6 ps at SS) | signoff-4 (clean-3), 6aef9ae |
+| Clock slew at the registers | at most 60 ps | 55.5 ps at TT (`info_p4[8]_reg`); clock skew 63.1 ps, port-register skew 21.0 ps at SS (limit 50) | signoff-4 (clean-3), 6aef9ae |
+| Global-route overflow | none | 0 | clean-3, 6aef9ae |
+| Detailed route | no violation | router: 0 after 7 passes, 0 after the ECO's route of its own nets; sign-off routing check: 1 corner-spacing marker on M3 left by the ECO's route | clean-3, signoff-4, 6aef9ae |
+| DRC and LVS | no class of error beyond a stock block's | pass | signoff-4, 6aef9ae |
+| Static IR drop | at most 2% per rail | 1.10% on VDD (7.7 mV), 1.01% on VSS, fed over the M9 supply pins | signoff-4, 6aef9ae |
+| Power (workload, 1.0 GHz) | reported | 49.8 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.4 mW clock, 0.87 mW leakage (TT) | signoff-4, 6aef9ae |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 checks pass, routing fails at one marker | signoff-4, 6aef9ae |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 requirements' estimate of 50,000. Six lanes would be nearer that estimate but
@@ -102,31 +82,21 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 ## Open items
 
-- The block is not signed off, and release 1.0 has not been made. The next
-  step is `make signoff` from an empty build folder at the current commit,
-  beside the specification's limits, then `signoff run --release` on it.
-  Closure-1's figures come from a run whose first four stages were reused
-  and whose sign-off (signoff-3) covered slack, clocks and electrical only.
-- Clock slew at TT, 66.2 ps at `loop_phase[4]_reg` against 60 ps in
-  signoff-3 (closure-1). The register hung on a leaf net of the timing
-  loop's gated clock about 100 um from the net's driver, because the gate
-  split halved the gate's registers at the median. The split now cuts at the
-  widest gap (split-1: 65.0 um, estimate 44.4 ps); no routed figure yet.
-- Setup lost to the hold repair at global route (-6.1 to -19.8 ps on
-  closure-1, +0.2 ps at SS after the ECO). The hold repair now keeps 40 ps
-  of setup slack (split-1: +2.0 ps at global route after hold repair, TNS 0);
-  no routed figure yet.
-- Three of the window's five port-gate copies reach only the mean arrival
-  (-1.1 to +0.8 ps) instead of 10 ps ahead of it, because no ungated net
-  within 60 um arrives early enough through a tap buffer. The sample inputs
-  still have +13.1 ps of hold at FF (signoff-3). Two copies hang directly on
-  a trunk net of the tree.
-- After global route, 40 nets have more loads than the fanout cap of 24 (at
-  most 47, `reports/4_grt_fanout.txt`), placement repair buffers whose loads
-  grew when setup repair removed buffers. None is over its slew limit.
-- The hand-off views and the integration notes were made from clean-1's
-  final database, and their figures name that run. They are to be renewed
-  from the release run.
+- The block is not signed off, and release 1.0 has not been made (see
+  Status). Clean-3's one routing marker came from the ECO's route; the
+  stage's rule check and reroute of marker nets (run closure-3) has not yet
+  been part of a clean run, and the release run has not been made.
+- Five of the window's six port clock gates reach only 2.4 to 8.4 ps ahead
+  of the mean arrival instead of 10 ps, because no ungated net within 60 um
+  arrives early enough through a tap buffer (clean-3,
+  `reports/3_port_clock.txt`). Every port path meets hold at FF in signoff-4
+  with at least +6.5 ps.
+- After global route, 35 nets have more loads than the fanout cap of 24 (at
+  most 44, `reports/4_grt_fanout.txt`, clean-3), placement repair buffers
+  whose loads grew when setup repair removed buffers. None is over its slew
+  limit at sign-off.
+- The hand-off views and the integration notes' figures come from clean-3,
+  which is not signed off. They are to be renewed from the release run.
 - The stage reports count fill cells among the cells once fill is placed
   (`reports/6_final.txt`); the floorplan check and sign-off leave them out.
 - Three mutants survive, and `make mutant-proof` shows that none of them
