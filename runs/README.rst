@@ -182,3 +182,12 @@ uncertainty in.
      - 0
      - 0 router violations after 7 passes; sign-off routing check: 1 corner-spacing marker on M3 from the ECO's route (SIGNOFF FAIL, 27 checks pass)
      - 23,884 (58%)
+   * - `closure-3 <closure-3.rst>`_, `signoff-5 <signoff-5.rst>`_
+     - 2f91f73 for the ECO and after; clean-3's build folder up to detailed routing (6aef9ae)
+     - ECO with the rule-check rounds, GDS, views, whole sign-off (``make signoff``), own checks; not beside the limits
+     - +5.6 at SS
+     - 0
+     - +5.0 at FF
+     - 0
+     - ECO check: 1 marker after round 1, none after round 2; sign-off routing check passes (SIGNOFF PASS, 28 checks, lock N/A)
+     - 23,884 (58%)

@@ -32,15 +32,22 @@ DRC, LVS, bench, coverage, mutants and gate-level simulation met at SS, TT
 and FF in both modes, and the routing check fails at one corner-spacing
 marker on M3. The project's own checks pass on clean-3's final design.
 
-The marker lies between a net that the ECO routed again beside its one new
+The marker lay between a net that the ECO routed again beside its one new
 hold buffer and a neighbouring net that it held unchanged; the ECO's router
-does not apply every spacing rule to held wires. The ECO's route now runs
-the router's rule checker around every net it rerouted and routes the nets
-of each marker again together (`ECO_CHECK_MARGIN_UM`, `ECO_CHECK_ROUNDS`),
-failing the stage on a marker that is left. Run closure-3 tries that stage
-on clean-3's routed database; the figures below are clean-3's. Signing off
-takes a clean run of the commit that carries the fix (about 4 h 30 min
-beside the specification's limits) and then `signoff run --release`.
+does not apply every spacing rule to held wires. Since commit 2f91f73 the
+ECO routes in rounds, and after each round a session of its own runs the
+router's rule checker around every net the ECO routed and the nets of each
+marker on them are routed again together (`ECO_CHECK_MARGIN_UM`,
+`ECO_CHECK_ROUNDS`); the stage fails on a marker that is left. Run closure-3
+(`runs/closure-3.rst`) ran that ECO stage and everything after it on a copy
+of clean-3's build folder: one marker after round 1, none after round 2, and
+its whole sign-off, signoff-5, ended SIGNOFF PASS (28 checks; the lock check
+read N/A because that checkout does not stand beside the specification's
+limits). Closure-3 is not a clean run, so it does not sign the block off.
+What is left is a `make signoff` of the current commit from an empty build
+folder beside the specification's limits (about 4 h 30 min), then
+`signoff run --release` on it. The figures below are clean-3's; closure-3's
+equal them except the routing check.
 
 The RTL is frozen (commit 213cd4d) and the outline is fixed from 54%
 starting utilization; the die area (42,966 um2) is one of the locked limits
@@ -69,11 +76,11 @@ records are in `runs/`.
 | Slew and capacitance | Liberty's 320 ps and 23.04 fF | none over at SS, TT or FF (worst slew 269.6 ps at SS) | signoff-4 (clean-3), 6aef9ae |
 | Clock slew at the registers | at most 60 ps | 55.5 ps at TT (`info_p4[8]_reg`); clock skew 63.1 ps, port-register skew 21.0 ps at SS (limit 50) | signoff-4 (clean-3), 6aef9ae |
 | Global-route overflow | none | 0 | clean-3, 6aef9ae |
-| Detailed route | no violation | router: 0 after 7 passes, 0 after the ECO's route of its own nets; sign-off routing check: 1 corner-spacing marker on M3 left by the ECO's route | clean-3, signoff-4, 6aef9ae |
+| Detailed route | no violation | router: 0 after 7 passes, 0 after the ECO's route of its own nets; sign-off routing check: 1 corner-spacing marker on M3 left by the ECO's route (clean-3); 0 with the ECO's rule-check rounds (closure-3) | clean-3, signoff-4, 6aef9ae; closure-3, signoff-5, 2f91f73 |
 | DRC and LVS | no class of error beyond a stock block's | pass | signoff-4, 6aef9ae |
 | Static IR drop | at most 2% per rail | 1.10% on VDD (7.7 mV), 1.01% on VSS, fed over the M9 supply pins | signoff-4, 6aef9ae |
 | Power (workload, 1.0 GHz) | reported | 49.8 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.4 mW clock, 0.87 mW leakage (TT) | signoff-4, 6aef9ae |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 27 checks pass, routing fails at one marker | signoff-4, 6aef9ae |
+| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL in the clean run, 27 checks pass, routing fails at one marker; SIGNOFF PASS (28 checks, lock N/A) on closure-3, which reused clean-3's stages up to routing | signoff-4, 6aef9ae; signoff-5, 2f91f73 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 requirements' estimate of 50,000. Six lanes would be nearer that estimate but
@@ -83,9 +90,9 @@ cannot meet the throughput target, so the design stays at 8 lanes
 ## Open items
 
 - The block is not signed off, and release 1.0 has not been made (see
-  Status). Clean-3's one routing marker came from the ECO's route; the
-  stage's rule check and reroute of marker nets (run closure-3) has not yet
-  been part of a clean run, and the release run has not been made.
+  Status). The ECO's rule-check rounds have passed sign-off only on a run
+  that reused clean-3's stages (closure-3); the clean run of a commit that
+  carries them, and the release run, have not been made.
 - Five of the window's six port clock gates reach only 2.4 to 8.4 ps ahead
   of the mean arrival instead of 10 ps, because no ungated net within 60 um
   arrives early enough through a tap buffer (clean-3,
@@ -132,7 +139,7 @@ cannot meet the throughput target, so the design stays at 8 lanes
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists the files |
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers, hand-off views), Python on OpenDB for scan and the ECO's detailed route |
+| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route |
 | `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, layout picture, sign-off run summary |
 | `signoff/` | sign-off configuration, the specification's limits, and `pending` (open sign-off items) |
 | `runs/` | table of runs and their records |
