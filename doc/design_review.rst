@@ -37,9 +37,10 @@ First review
        4 and read word 0 in one cycle. Every word count of 2 modulo 4 fails.
      - high
      - One read-modify-write unit per macro behind a two-word queue, read in
-       one cycle and write in the next. The forwarding from a queued write
-       in the plan was left out. Words pass each queue in order and a word
-       returns only after four others, which leaves the path unused.
+       one cycle and write in the next. There is no forwarding from a queued
+       write. Words pass each queue in order and a word returns only after
+       four cycles, with three other words in between, so no read can meet
+       its own pending write.
      - ``patterns`` (N = 32, 33, 40, 47, 48, 62, 127, 8,176, 8,191 with
        bubbles and backpressure)
    * - R3
@@ -72,7 +73,7 @@ First review
        same cycle through one gate and a buffer tree. A registered copy feeds
        ``advance``.
      - ``lms`` with stalls, ``patterns``; east port setup at SS in sign-off
-       run signoff-4
+       run signoff-6
    * - R7
      - A freeze that crosses from ``pclk`` at some core cycle lands about
        1,000 groups earlier in a run with bubbles than in one without, and a
@@ -103,17 +104,17 @@ First review
        1,064 macro inputs at the fast corner.
      - medium
      - The macros are clocked about 50 ps ahead of their channel registers.
-     - In run clean-3 the macros are clocked 47 to 60 ps ahead of their
+     - In run clean-4 the macros are clocked 47 to 60 ps ahead of their
        channel registers (``reports/3_macro_clock.txt``) and the whole block
        took 3,338 hold buffers at global route and one in the ECO. Sign-off
-       run signoff-4 found no hold miss at any macro input at FF.
+       run signoff-6 found no hold miss at any macro input at FF.
    * - R11
      - The port budgets left out the driver, setup and clock-to-output, and a
        full-adder chain cannot fit an 8-level tree in one cycle.
      - low
      - Budgets restated (west input about 250 ps inside the block, east about
        425 ps) and the trees built from XOR-based 4:2 compressors.
-     - port paths and FFE stages at SS in sign-off run signoff-4 (setup
+     - port paths and FFE stages at SS in sign-off run signoff-6 (setup
        passes)
 
 Second review

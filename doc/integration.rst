@@ -7,17 +7,14 @@ channel. It takes samples from the capture memory controller on its west
 edge, sends decisions and timing errors to the histogram block on its east
 edge, and has APB, scan, clocks and resets on its south edge.
 
-All figures come from run clean-3, a ``make signoff`` of commit 6aef9ae from
-an empty build folder (run records Clean run 3 and Sign-off 4: clean run 3).
-Figures marked signoff-4 are from its sign-off run. The tables of clock
-insertion delay, of the timing models' arcs and of the models against flat
-timing were measured by ``make integration-figures`` on clean-3's hand-off
-views and written by ``scripts/integration_figures.py``. The block is not
-signed off: signoff-4 failed one item, a corner-spacing marker on M3 that
-the ECO's route left between two signal nets inside the block. Every timing,
-slew, clock, IR, DRC and LVS item passed at SS, TT and FF in both modes, so
-the figures below stand as they are for these views; the views that are
-handed off come from the run that signs off.
+The views handed off are those of release 1.0, built by run clean-4, a
+``make signoff`` of commit e5905a6 from an empty build folder (run records
+Clean run 4, Sign-off 6: clean run 4 and Sign-off 7: release 1.0). Its
+sign-off passed every item at SS, TT and FF in both modes, and every figure
+below comes from that run. Figures marked signoff-6 are from its sign-off.
+The tables of clock insertion delay, of the timing models' arcs and of the
+models against flat timing were measured by ``make integration-figures`` on
+clean-4's hand-off views and written by ``scripts/integration_figures.py``.
 
 Outline and orientation
 -----------------------
@@ -137,15 +134,14 @@ M9 straps.
 
 The static IR-drop limit is 2% per rail, shared between the block and the
 parent, since their drops add. The block uses 1.10% (7.7 mV at 0.70 V) on
-VDD and 1.01% (7.1 mV) on VSS in signoff-4, worst at bank 3's macro, fed
+VDD and 1.01% (7.1 mV) on VSS in signoff-6, worst at bank 3's macro, fed
 ideally at its M9 straps with the workload's power. That leaves 0.90%
 (6.3 mV) on VDD for the parent's grid from its supply to the block's straps,
 including the drop along each strap between the parent's vias. The sign-off
-of the block alone holds it to the whole 2%. A later run can therefore take
-a larger share, and the share of the parent must be read again from the run
-that is handed off.
+of the block alone holds it to the whole 2%, so the parent's share must be
+read again from each new release of the block.
 
-.. list-table:: Power at 1.0 GHz in the workload, TT (signoff-4)
+.. list-table:: Power at 1.0 GHz in the workload, TT (signoff-6)
    :header-rows: 1
 
    * - Item
@@ -230,7 +226,7 @@ by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
      - 4.0 ns each way
 
 With the data changing exactly at the mean arrival, as the sign-off counts
-it, every port path meets hold at FF in signoff-4. The five worst hold paths
+it, every port path meets hold at FF in signoff-6. The five worst hold paths
 of core_clk there are register paths from +5.0 to +6.5 ps, so each west input
 and ``m_axis_tready`` has at least +6.5 ps, and the worst APB inputs have
 +12.6 ps on pclk.
@@ -305,7 +301,7 @@ Scan is full, with 16 chains. Chains 0 to 14 hold the core_clk flip-flops,
 No chain mixes clocks. The ``scan_in`` and ``scan_out`` pins of a chain are
 placed side by side on the south edge.
 
-.. list-table:: Chain lengths (clean-3)
+.. list-table:: Chain lengths (clean-4)
    :header-rows: 1
 
    * - Chains

@@ -18,7 +18,7 @@ Overview
 
 Samples arrive on the west port as 128-bit AXI4-Stream beats of sixteen 8-bit
 signed samples. The block works on groups of ``L`` consecutive symbols, where
-``L`` is the parameter ``LANES`` (6 to 8, planned at 8). The datapath takes one
+``L`` is the parameter ``LANES`` (6 to 8, and 8 in this design). The datapath takes one
 group per cycle through these stages:
 
 1. The window selects the samples around each symbol of the group.
@@ -540,8 +540,8 @@ word ``N_w - 1`` and word 0 (``N_w`` words in the pattern) can both fall on
 macro 0 in consecutive cycles. Each macro has a read-modify-write unit behind a
 queue of two words. The unit reads a word in one cycle and writes the sum in
 the next, which lets it take one word every two cycles. The words of a macro
-pass its queue in order, and the same word comes back only after at least four
-other words (``N >= 32``). A read therefore cannot find the write of the same
+pass its queue in order, and the same word comes back only after four cycles,
+with at least three other words in between (``N >= 32``). A read therefore cannot find the write of the same
 word still pending, and no forwarding path is needed. The averager does not
 stall the datapath at any pattern length.
 
@@ -753,8 +753,8 @@ four macros are instantiated through one wrapper. The macros are clocked about
 50 ps ahead of the registers in their channel. A flop has about 30 ps of
 clock-to-output at the fast corner, which is short of the 50 ps hold of the
 macro (55 ps with derate), and a balanced clock would need four or five hold
-buffers on each of the 1,064 macro inputs. The early clock costs the write
-setup 50 ps of about 790 ps to spare.
+buffers on each of the 1,064 macro inputs. The early clock takes 50 ps from the
+setup of every path into the macros (design review, I1).
 
 Coefficients, the CTLE table and the LMS state are flip-flops.
 
@@ -763,6 +763,10 @@ Physical design
 
 The block is hardened flat with the flow in ``flow/`` and the settings in
 ``flow/config.mk``. Measured figures are in the run records under ``runs/``.
+
+LVT is the main flavour. At most 35% of the cells may be SLVT
+(``SLVT_MAX_PCT``), which keeps the leakage of the four copies on the ASIC
+within its budget, and the floorplan check holds the routed design to it.
 
 RTL freeze and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -855,7 +859,7 @@ A hold buffer therefore goes only where its path keeps 40 ps of setup slack
 layout.
 
 The global-route estimate takes 0.183 fF/um on M5 and 0.249 fF/um on M6, the
-90th percentile of the long nets of an earlier routed run. Long wires in
+90th percentile of the long nets of run clean-1. Long wires in
 packed bundles there extract well above the platform average because of
 coupling, and with the average the read-out of the averager came out 103 ps
 better than routed. Electrical repair at placement and in the tree stage also

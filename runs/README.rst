@@ -191,3 +191,12 @@ uncertainty in.
      - 0
      - ECO check: 1 marker after round 1, none after round 2; sign-off routing check passes (SIGNOFF PASS, 28 checks, lock N/A)
      - 23,884 (58%)
+   * - `clean-4 <clean-4.rst>`_, `signoff-6 <signoff-6.rst>`_, `signoff-7 <signoff-7.rst>`_
+     - e5905a6, clean checkout beside the specification's limits (release 1.0)
+     - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder: GDS, views, integration figures, whole sign-off, own checks; then ``signoff run --release``
+     - +5.6 at SS after the ECO (+5.6 routed, +2.0 at global route)
+     - 0
+     - +5.0 at FF after the ECO (+1.1 routed; 3,338 hold buffers and 1 from the ECO)
+     - 0
+     - 0 router violations after 7 passes; ECO check: 1 marker after round 1, none after round 2; sign-off routing check passes (SIGNOFF PASS, 28 checks, lock compared)
+     - 23,884 (58%)

@@ -12,100 +12,90 @@ sums of timing error and equalized sample over a repeating pattern of up to
 The block is hardened flat on ASAP7 at 1.0 GHz and placed four times on the
 chip.
 
-![Routed design, run clean-3](runs/routed-clean-3.png)
+![Routed design, release 1.0](runs/routed-clean-3.png)
 
-The routed design of run clean-3 at commit 6aef9ae (cells only; fill and
-wires are not drawn): the four macros (dark grey) stand in a row on the
-north edge, with the averager's registers (dark red) in the two channels and
-under the row. Flip-flops are coloured by unit: window orange, resampler
-yellow, CTLE green, FFE light blue, DFE vermilion, LMS pink, timing loop
-blue, output purple, registers and APB black. Other cells are light grey.
+The picture shows the routed design of release 1.0 (run clean-4, commit
+e5905a6), cells only, without fill and wires. It equals the picture of run
+clean-3 byte for byte, so the file of that run is shown. The four macros
+(dark grey) stand in a row on the north edge,
+with the averager's registers (dark red) in the two channels and under the
+row. Flip-flops are coloured by unit: window orange, resampler yellow, CTLE
+green, FFE light blue, DFE vermilion, LMS pink, timing loop blue, output
+purple, registers and APB black. Other cells are light grey.
 
 ## Status
 
-Not signed off, and release 1.0 has not been made. The last whole sign-off
-is run signoff-4 (`runs/signoff-4.rst`) of run clean-3 (`runs/clean-3.rst`):
+Signed off, release 1.0 (tag `v1.0`). Run clean-4 (`runs/clean-4.rst`) is
 `make signoff SIGNOFF_ARGS=--record` from an empty build folder, in a clean
-checkout of commit 6aef9ae beside the specification's limits. It ended
-SIGNOFF FAIL: 27 checks pass, with setup, hold, slew, clock slew, skew, IR,
-DRC, LVS, bench, coverage, mutants and gate-level simulation met at SS, TT
-and FF in both modes, and the routing check fails at one corner-spacing
-marker on M3. The project's own checks pass on clean-3's final design.
-
-The marker lay between a net that the ECO routed again beside its one new
-hold buffer and a neighbouring net that it held unchanged; the ECO's router
-does not apply every spacing rule to held wires. Since commit 2f91f73 the
-ECO routes in rounds, and after each round a session of its own runs the
-router's rule checker around every net the ECO routed and the nets of each
-marker on them are routed again together (`ECO_CHECK_MARGIN_UM`,
-`ECO_CHECK_ROUNDS`); the stage fails on a marker that is left. Run closure-3
-(`runs/closure-3.rst`) ran that ECO stage and everything after it on a copy
-of clean-3's build folder: one marker after round 1, none after round 2, and
-its whole sign-off, signoff-5, ended SIGNOFF PASS (28 checks; the lock check
-read N/A because that checkout does not stand beside the specification's
-limits). Closure-3 is not a clean run, so it does not sign the block off.
-What is left is a `make signoff` of the current commit from an empty build
-folder beside the specification's limits (about 4 h 30 min), then
-`signoff run --release` on it. The figures below are clean-3's; closure-3's
-equal them except the routing check.
+checkout of commit e5905a6 beside the specification's limits, and its
+sign-off, signoff-6 (`runs/signoff-6.rst`), ended SIGNOFF PASS at `eja` in
+both modes at SS, TT and FF, with the lock check comparing. The project's
+own checks passed on its final design. The release run on the same result,
+signoff-7 (`signoff run signoff/eja.toml --release`, `runs/signoff-7.rst`),
+ended SIGNOFF PASS (29 checks, the record check comparing every figure
+with `runs/signoff.csv`). The release commit adds only the records of these runs
+and the figures taken from them to commit e5905a6, whose design, constraints
+and flow it keeps unchanged.
 
 The RTL is frozen (commit 213cd4d) and the outline is fixed from 54%
-starting utilization; the die area (42,966 um2) is one of the locked limits
+starting utilization. The die area (42,966 um2) is one of the locked limits
 (at most 42,970 um2).
 
-Figures below come from the runs and commits named in the last column. Run
+Figures below come from the runs and commits named in the last column. The
+release commit keeps commit e5905a6's design, constraints and flow. Run
 records are in `runs/`.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9702 | signoff-4 bench, 6aef9ae |
-| CDR loop latency (workload, worst case at the ports) | at most 16 cycles | 14 | signoff-4 bench, 6aef9ae |
-| Throughput at pattern lengths 33 and 127 | at least 7.8 | 7.9012 and 7.8992 | signoff-4 bench, 6aef9ae |
-| Bench runs against the model | all pass | 14 of 14 items | signoff-4, 6aef9ae |
-| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-4, 6aef9ae |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (327 of 328) | signoff-4, 6aef9ae |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors proved to change no reachable state (`make mutant-proof`) | signoff-4, 6aef9ae |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff-4, 6aef9ae |
-| Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | clean-3, `make own-checks`, 6aef9ae |
-| Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (505 to 522 flops, and 97) | clean-3, `make own-checks`, 6aef9ae |
-| Outline | 1.6:1, 54% starting utilization; die at most 42,970 um2 | 256.554 x 160.38 um core (1.600:1, 54.0%), die 42,966 um2 | signoff-4, 6aef9ae |
-| Utilization | 54% at the start | 58.0% routed (cells, taps and macros, fill not counted) | clean-3 final, `scripts/check_floorplan.py`, 6aef9ae |
-| SLVT share | at most 35% of cells | 19.0% of 90,063 cells | clean-3 final, `scripts/check_floorplan.py`, 6aef9ae |
-| Setup at 1.0 GHz, SS, extracted | no negative slack | +5.6 ps (+5.6 ps routed before the ECO, +2.0 ps at global route) | signoff-4 (clean-3), 6aef9ae |
-| Hold, FF, extracted, both modes | no negative slack | +5.0 ps (+1.1 ps routed before the ECO) | signoff-4 (clean-3), 6aef9ae |
-| Slew and capacitance | Liberty's 320 ps and 23.04 fF | none over at SS, TT or FF (worst slew 269.6 ps at SS) | signoff-4 (clean-3), 6aef9ae |
-| Clock slew at the registers | at most 60 ps | 55.5 ps at TT (`info_p4[8]_reg`); clock skew 63.1 ps, port-register skew 21.0 ps at SS (limit 50) | signoff-4 (clean-3), 6aef9ae |
-| Global-route overflow | none | 0 | clean-3, 6aef9ae |
-| Detailed route | no violation | router: 0 after 7 passes, 0 after the ECO's route of its own nets; sign-off routing check: 1 corner-spacing marker on M3 left by the ECO's route (clean-3); 0 with the ECO's rule-check rounds (closure-3) | clean-3, signoff-4, 6aef9ae; closure-3, signoff-5, 2f91f73 |
-| DRC and LVS | no class of error beyond a stock block's | pass | signoff-4, 6aef9ae |
-| Static IR drop | at most 2% per rail | 1.10% on VDD (7.7 mV), 1.01% on VSS, fed over the M9 supply pins | signoff-4, 6aef9ae |
-| Power (workload, 1.0 GHz) | reported | 49.8 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.4 mW clock, 0.87 mW leakage (TT) | signoff-4, 6aef9ae |
-| Sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL in the clean run, 27 checks pass, routing fails at one marker; SIGNOFF PASS (28 checks, lock N/A) on closure-3, which reused clean-3's stages up to routing | signoff-4, 6aef9ae; signoff-5, 2f91f73 |
+| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9702 | signoff-6 testbench, e5905a6 |
+| CDR loop latency (workload, worst case at the ports) | at most 16 cycles | 14 | signoff-6 testbench, e5905a6 |
+| Throughput at pattern lengths 33 and 127 | at least 7.8 | 7.9012 and 7.8992 | signoff-6 testbench, e5905a6 |
+| Bench runs against the model | all pass | 14 of 14 items | signoff-6, e5905a6 |
+| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-6, e5905a6 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (327 of 328) | signoff-6, e5905a6 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the three survivors proved to change no reachable state (`make mutant-proof`) | signoff-6, e5905a6 |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff-6, e5905a6 |
+| Four-state simulation after reset | no unknown control output | pass on the RTL and on the final netlist | clean-4, `make own-checks`, e5905a6 |
+| Scan shift through all 16 chains | every chain passes | 16 of 16 on the final netlist (505 to 522 flops, and 97) | clean-4, `make own-checks`, e5905a6 |
+| Outline | 1.6:1, 54% starting utilization; die at most 42,970 um2 | 256.554 x 160.38 um core (1.600:1, 54.0%), die 42,966 um2 | signoff-6, e5905a6 |
+| Utilization | 54% at the start | 58.0% routed (cells, taps and macros, fill not counted) | clean-4 final, `scripts/check_floorplan.py`, e5905a6 |
+| SLVT share | at most 35% of cells | 19.0% of 90,063 cells | clean-4 final, `scripts/check_floorplan.py`, e5905a6 |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | +5.6 ps (+5.6 ps routed before the ECO, +2.0 ps at global route) | signoff-6 (clean-4), e5905a6 |
+| Hold, FF, extracted, both modes | no negative slack | +5.0 ps (+1.1 ps routed before the ECO) | signoff-6 (clean-4), e5905a6 |
+| Slew and capacitance | Liberty's 320 ps and 23.04 fF | none over at SS, TT or FF (worst slew 269.6 ps at SS) | signoff-6 (clean-4), e5905a6 |
+| Clock slew at the registers | at most 60 ps | 55.5 ps at TT (`info_p4[8]_reg`); clock skew 63.1 ps, port-register skew 21.0 ps at SS (limit 50) | signoff-6 (clean-4), e5905a6 |
+| Global-route overflow | none | 0 | clean-4, e5905a6 |
+| Detailed route | no violation | router: 0 after 7 passes; the ECO's rule check: 1 marker after its first round, none after the second; sign-off routing check: 0 rule violations, shorts or opens | clean-4, signoff-6, e5905a6 |
+| DRC and LVS | no class of error beyond a stock block's | pass | signoff-6, e5905a6 |
+| Static IR drop | at most 2% per rail | 1.10% on VDD (7.7 mV), 1.01% on VSS, fed over the M9 supply pins | signoff-6, e5905a6 |
+| Power (workload, 1.0 GHz) | reported | 49.8 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.4 mW clock, 0.87 mW leakage (TT) | signoff-6, e5905a6 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared; release run: SIGNOFF PASS, 29 checks | signoff-6 (clean-4), e5905a6; signoff-7, e5905a6 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
-requirements' estimate of 50,000. Six lanes would be nearer that estimate but
+first estimate of about 50,000. Six lanes would be nearer that estimate but
 cannot meet the throughput target, so the design stays at 8 lanes
 (`runs/trial-synthesis-lanes.rst`).
 
 ## Open items
 
-- The block is not signed off, and release 1.0 has not been made (see
-  Status). The ECO's rule-check rounds have passed sign-off only on a run
-  that reused clean-3's stages (closure-3); the clean run of a commit that
-  carries them, and the release run, have not been made.
 - Five of the window's six port clock gates reach only 2.4 to 8.4 ps ahead
   of the mean arrival instead of 10 ps, because no ungated net within 60 um
-  arrives early enough through a tap buffer (clean-3,
-  `reports/3_port_clock.txt`). Every port path meets hold at FF in signoff-4
+  arrives early enough through a tap buffer (clean-4,
+  `reports/3_port_clock.txt`). Every port path meets hold at FF in signoff-6
   with at least +6.5 ps.
 - After global route, 35 nets have more loads than the fanout cap of 24 (at
-  most 44, `reports/4_grt_fanout.txt`, clean-3), placement repair buffers
+  most 44, `reports/4_grt_fanout.txt`, clean-4), placement repair buffers
   whose loads grew when setup repair removed buffers. None is over its slew
   limit at sign-off.
-- The hand-off views and the integration notes' figures come from clean-3,
-  which is not signed off. They are to be renewed from the release run.
+- The ECO's rule check runs the router's checker on boxes around the nets
+  it routed, and the checker reports minimum-width, end-of-line and spacing
+  markers on wires cut at a box's edge (21 in clean-4). The ECO lists them in
+  `reports/5_eco_check.rpt` and acts only on markers that name a net it
+  routed. The whole-die routing check of the sign-off found none of them.
+- The ECO's timing script repeats the extraction steps of the ECO and final
+  stages instead of sharing them.
 - The stage reports count fill cells among the cells once fill is placed
-  (`reports/6_final.txt`); the floorplan check and sign-off leave them out.
+  (`reports/6_final.txt`). The floorplan check and sign-off leave them out.
 - Three mutants survive, and `make mutant-proof` shows that none of them
   changes a reachable state. It is part of `make test`, and each proof
   follows two runs that must fail. Two are in the window's `s_axis_tready`
@@ -124,17 +114,17 @@ cannot meet the throughput target, so the design stays at 8 lanes
   18 of 20).
 - One branch is not covered: the final `else` of the averager's aligner,
   which runs only when scan opens its clock gate in mode `shift`.
-- `s_axis_tvalid` reaches the window's ready, record and valid registers
-  through about four gates (interface, Ports).
+- `s_axis_tvalid` and `s_axis_tlast` reach the window's ready, record and
+  valid registers through about four gates (EJA interface, section Ports).
 - The detector sees the CTLE's residual ISI, so on the workload's channel
   about half of the symbols of pairs ending on a middle level report a
-  saturated timing error (specification, Timing error in 1/256 UI).
+  saturated timing error (EJA specification, section Timing error in 1/256 UI).
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface (ports, registers, outcomes of meeting accesses), design review table |
+| `doc/` | specification, interface (ports, registers, outcomes of meeting accesses), design review table, integration notes and the figure tables they include |
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists the files |
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
@@ -177,7 +167,7 @@ register writes under which it was taken) and replay it with
 group, register read and latency line with the model, and `--dump FOLDER`
 prints each group's internals. The EJA reference model notes
 (`model/README.rst`, sections Running a capture and How the bench compares)
-give the formats. The bench does not run the model: it plays the case
+give the formats. The testbench does not run the model. It plays the case
 folders in `tests/cases/`, which `model/make_cases.py` writes from the model,
 and compares every group that leaves `m_axis` and every register read with
 them, an unknown bit failing as a wrong one.
