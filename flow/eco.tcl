@@ -205,15 +205,23 @@ set microns [[ord::get_db_block] getDbUnitsPerMicron]
 # Inserts a buffer in front of the load pins and names it and its new net, in the form that
 # flow/eco_apply.tcl replays. The resizer's own names carry a counter that differs between
 # sessions, so both are renamed.
+# A later ECO on a released database sets ECO_BUFFER_PREFIX, so that its buffers' names stay
+# apart from the release's own.
+set buffer_prefix eco
+if {[info exists ::env(ECO_BUFFER_PREFIX)] && $::env(ECO_BUFFER_PREFIX) ne ""} {
+  set buffer_prefix $::env(ECO_BUFFER_PREFIX)
+}
+
 proc insert_eco_buffer {kind master location load_pins} {
-  global buffers buffer_counts
+  global buffers buffer_counts buffer_prefix
   dict incr buffer_counts $kind
   set number [dict get $buffer_counts $kind]
+  set name ${buffer_prefix}_${kind}
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $load_pins -location $location \
-    -buffer_name eco_${kind}_buffer -net_name eco_${kind}_net]]
-  $buffer rename eco_${kind}_buffer_$number
-  [[$buffer getFirstOutput] getNet] rename eco_${kind}_net_$number
-  lappend buffers [list eco_${kind}_buffer_$number $master eco_${kind}_net_$number {*}$location \
+    -buffer_name ${name}_buffer -net_name ${name}_net]]
+  $buffer rename ${name}_buffer_$number
+  [[$buffer getFirstOutput] getNet] rename ${name}_net_$number
+  lappend buffers [list ${name}_buffer_$number $master ${name}_net_$number {*}$location \
     {*}[lmap pin $load_pins {get_full_name $pin}]]
 }
 

@@ -146,7 +146,10 @@ $(STAMPS)/scan.hash: $(FLOW_OUT)/2_1_global.odb
 $(STAMPS)/place.hash $(STAMPS)/checks.hash: $(FLOW_OUT)/2_2_scan.odb
 $(STAMPS)/cts.hash: $(FLOW_OUT)/2_place.odb
 $(STAMPS)/grt.hash: $(FLOW_OUT)/3_cts.odb
+# An ECO's build folder gets its routed database from the ECO stage (flow/eco1.mk).
+ifndef ECO_ROUTED
 $(STAMPS)/route.hash: $(FLOW_OUT)/4_grt.odb
+endif
 $(STAMPS)/eco.hash: $(FLOW_OUT)/5_route.odb
 $(STAMPS)/final.hash: $(FLOW_OUT)/5_eco.odb
 $(STAMPS)/gds.hash: $(FLOW_OUT)/6_final.odb
@@ -173,8 +176,10 @@ $(FLOW_OUT)/3_cts.odb: $(STAMPS)/cts.hash
 $(FLOW_OUT)/4_grt.odb: $(STAMPS)/grt.hash
 	$(OPENROAD) $(call stage_script,flow/route_global.tcl) > $(LOGS)/4_grt.log 2>&1 || { tail -30 $(LOGS)/4_grt.log; exit 1; }
 
+ifndef ECO_ROUTED
 $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.hash
 	$(ROUTE_OPENROAD) $(call stage_script,flow/route_detail.tcl) > $(LOGS)/5_route.log 2>&1 || { tail -30 $(LOGS)/5_route.log; exit 1; }
+endif
 
 $(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.hash
 	$(OPENROAD) $(call stage_script,flow/eco.tcl) > $(LOGS)/5_eco.log 2>&1 || { tail -30 $(LOGS)/5_eco.log; exit 1; }

@@ -1,5 +1,6 @@
 # Placement picture with the flip-flops coloured by unit
-# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [MARKED]
+# MARKED lists cells, one name first on each line, drawn last in MARK_COLOUR.
 
 import struct
 import sys
@@ -26,6 +27,7 @@ BACKGROUND = (255, 255, 255)
 CORE = (235, 235, 235)
 LOGIC = (190, 190, 190)
 MACRO = (90, 90, 90)
+MARK_COLOUR = (0, 200, 0)
 
 
 def write_png(path, width, height, pixels):
@@ -89,5 +91,16 @@ for inst in block.getInsts():
         paint(inst.getBBox(), MACRO)
         paint(inst.getBBox(), (0, 0, 0), outline=True)
 
+marked = 0
+if len(sys.argv) > 3:
+    with open(sys.argv[3]) as listing:
+        names = [line.split()[0] for line in listing if line.strip() and not line.startswith("#")]
+    for name in names:
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"layout_picture: marked cell {name} is not in {sys.argv[1]}")
+        paint(inst.getBBox(), MARK_COLOUR)
+        marked += 1
+
 write_png(sys.argv[2], width, height, pixels)
-print(f"{sys.argv[2]}: {width} x {height} pixels, {len(flops)} flip-flops")
+print(f"{sys.argv[2]}: {width} x {height} pixels, {len(flops)} flip-flops, {marked} cells marked")

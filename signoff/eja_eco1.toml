@@ -1,0 +1,75 @@
+# Release 1.1 (ECO 1): the patched design under build/eco1/src, made by an ECO stage on
+# release 1.0's final database (flow/eco1.mk).
+include = "signoff/eja_eco1.limits.toml"
+design = "build/eco1/src/design.json"
+
+[vars]
+flow = "build/eco1/flow"
+
+[files]
+synth = "$flow/synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eja_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eja_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after placement; the ECO's new flops join two chains"
+
+# clock-domain crossings (specification, Clocks and resets); the ECO adds none
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_toggle_reg", "notice_answer_reg", "request_toggle_reg", "reset_notice_reg"]
+reason = "APB request and acknowledge toggles, and the core reset notice and its answer, each through a two-stage synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta_q_reg"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.meta_q_reg"]
+modes = ["func"]
+reason = "asynchronous APB reset into its two-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write_reg", "request_data[*]_reg", "request_address[*]_reg"]
+reason = "APB access held stable by the bridge until acknowledged, and taken by the core on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_error_reg", "response_data[*]_reg"]
+reason = "read data and error response held stable by the core until the next request, and taken by the bridge on the synchronized acknowledge toggle"
+
+# Release 1.0's final database stays as it is, but for the ECO's own cells
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco1_*", "averager_clipped*", "u_averager.clipped_take_q*", "FILLER*"]
+reason = "the ECO adds the count registers and their logic (eco1_*, averager_clipped, clipped_take_q), their own clock buffer on the parent net of count_q's leaves (eco1_clock_buffer), tap buffers and the response logic, and then hold and slew buffers (eco1_repair_*) from its repair after the route; fill is taken out for the new cells and placed again"
+
+# ECO targets: no cell of release 1.0 moves, and the ECO stays small
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 800
