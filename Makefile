@@ -6,15 +6,22 @@ SIGNOFF_CONFIG := signoff/eja.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all test test-function test-flow model-test cases bench mutants coverage early-ci
-.PHONY: signoff own-checks scan-shift four-state-rtl four-state-netlist floorplan-final mutant-proof
+.PHONY: function-checks function-checks-eco1 four-state-rtl four-state-rtl-eco1 mutant-proof
+.PHONY: signoff own-checks own-checks-eco1 scan-shift four-state-netlist floorplan-final
 
 all: test
 
-# The test command of the README: model tests, then the function checks and the CI flow side by side
-test: model-test
-	$(MAKE) -j2 test-function test-flow
+# The test command of the README: model tests, the function checks of both releases and the CI
+# flow, all side by side. Each recipe sets its own cores, so make starts them all at once.
+# The flow goes on the cores that make test was given, because FLOW_CPUS is where the
+# physical-design runs go. Each level's function run gets a third of those cores.
+TEST_CPUS = $(shell taskset -pc $$$$ | sed 's/.*: //')
+TEST_FUNCTION_CORES = $(shell cores=$$(nproc); echo $$(( cores / 3 > 2 ? cores / 3 : 2 )))
 
-test-function: bench mutants coverage four-state-rtl mutant-proof
+test:
+	$(MAKE) -j FLOW_CPUS=$(TEST_CPUS) FUNCTION_CORES=$(TEST_FUNCTION_CORES) model-test test-function test-flow
+
+test-function: function-checks function-checks-eco1 four-state-rtl four-state-rtl-eco1 mutant-proof
 
 test-flow: ci-flow early-ci
 
@@ -51,14 +58,59 @@ early-ci: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/ci/2_2_scan.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
 include flow/flow.mk
+include flow/eco1.mk
 
-# Whole sign-off: every flow stage from this checkout to GDS, the sign-off command in both
-# modes, and beside it the hand-off views, the integration figures and the project's own checks.
-# It fails if any fails.
-# SIGNOFF_ARGS adds options such as --record; SIGNOFF_OUT is the command's folder.
+# Levels: release 1.0 and its ECO 1. CHECK_LEVEL picks the level of the function and own checks.
+CHECK_LEVEL ?= eja
+
+eja_config = $(SIGNOFF_CONFIG)
+eja_flow = $(FLOW_OUT)
+eja_design = $(DESIGN_JSON)
+eja_rtl_checks = build/checks
+eja_id = 0x454A4101
+eja_other_id = $(eja_eco1_id)
+
+eja_eco1_config = $(ECO1_CONFIG)
+eja_eco1_flow = $(ECO1_FLOW)
+eja_eco1_design = $(ECO1_DESIGN)
+eja_eco1_rtl_checks = $(eja_eco1_flow)/checks
+eja_eco1_id = 0x454A4102
+eja_eco1_other_id = $(eja_id)
+
+LEVEL_CONFIG = $($(CHECK_LEVEL)_config)
+LEVEL_FLOW = $($(CHECK_LEVEL)_flow)
+LEVEL_DESIGN = $($(CHECK_LEVEL)_design)
+LEVEL_ID = $($(CHECK_LEVEL)_id)
+OTHER_ID = $($(CHECK_LEVEL)_other_id)
+ifeq ($(LEVEL_ID),)
+$(error CHECK_LEVEL is $(CHECK_LEVEL), which is neither eja nor eja_eco1)
+endif
+
+# Bench, mutants and coverage of a level in one run of the sign-off command, which gives its
+# cores to whichever of them has work, for make test
+FUNCTION_CORES ?= $(SIGNOFF_CORES)
+
+function-checks: $(LEVEL_DESIGN)
+	signoff run $(LEVEL_CONFIG) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/$(CHECK_LEVEL)_function -j $(FUNCTION_CORES)
+
+function-checks-eco1: $(ECO1_DESIGN)
+	$(MAKE) CHECK_LEVEL=eja_eco1 function-checks
+
+# Whole sign-off of both releases: every flow stage from this checkout to GDS, the sign-off
+# command in both modes, and beside it the hand-off views, the integration figures and the
+# project's own checks. Release 1.0 is signed off while the ECO stage builds 1.1 on its final
+# database, then 1.1 is signed off. It fails if any fails. The two sign-off runs follow each
+# other, since --record rewrites one runs/signoff.csv.
+# SIGNOFF_ARGS adds options such as --record; SIGNOFF_OUT is the command's folder for 1.0.
 SIGNOFF_OUT ?= build/signoff/eja
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
+.PHONY: signoff-eja
+signoff:
+	$(MAKE) -j2 signoff-eja eco1-flow
+	$(MAKE) signoff-eco1
+
+signoff-eja: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
 	@mkdir -p $(LOGS)
 	status=0; \
 	$(MAKE) -k views integration-figures own-checks > $(LOGS)/views_checks.log 2>&1 & side=$$!; \
@@ -67,31 +119,44 @@ signoff: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
 	cat $(LOGS)/views_checks.log; \
 	exit $$status
 
-# Own checks on the final design, each seen to fail on a broken input first
-CHECKS_OUT = $(FLOW_OUT)/checks
-FINAL_NETLIST = $(FLOW_OUT)/6_final.v
-SCAN_CHAIN_REPORT = $(FLOW_OUT)/reports/scan_chains.txt
+# Own checks on a level's final design, each seen to fail first on a broken input and on the
+# other level's identification
+CHECKS_OUT = $(LEVEL_FLOW)/checks
+RTL_CHECKS_OUT = $($(CHECK_LEVEL)_rtl_checks)
+FINAL_NETLIST = $(LEVEL_FLOW)/6_final.v
+SCAN_CHAIN_REPORT = $(LEVEL_FLOW)/reports/scan_chains.txt
 
 own-checks: scan-shift four-state-rtl four-state-netlist floorplan-final
 
-scan-shift: $(FLOW_OUT)/6_final.odb
+own-checks-eco1:
+	$(MAKE) CHECK_LEVEL=eja_eco1 own-checks
+
+four-state-rtl-eco1: $(ECO1_DESIGN)
+	$(MAKE) CHECK_LEVEL=eja_eco1 four-state-rtl
+
+scan-shift: $(LEVEL_FLOW)/6_final.odb
 	$(PINNED) $(PYTHON) scripts/scan_shift_sim.py --expect-fail $(FINAL_NETLIST) $(SCAN_CHAIN_REPORT) \
 	  $(CHECKS_OUT)/scan_shift_broken.txt $(CHECKS_OUT)/scan_shift_broken
 	$(PINNED) $(PYTHON) scripts/scan_shift_sim.py $(FINAL_NETLIST) $(SCAN_CHAIN_REPORT) \
 	  $(CHECKS_OUT)/scan_shift.txt $(CHECKS_OUT)/scan_shift
 
-four-state-rtl:
-	$(PYTHON) scripts/four_state_sim.py --expect-fail --rtl $(DESIGN_JSON) \
-	  build/checks/four_state_rtl_no_reset.txt build/checks/four_state_rtl_no_reset
-	$(PYTHON) scripts/four_state_sim.py --rtl $(DESIGN_JSON) build/checks/four_state_rtl.txt build/checks/four_state_rtl
+four-state-rtl: $(LEVEL_DESIGN)
+	$(PYTHON) scripts/four_state_sim.py --expect-fail --id $(LEVEL_ID) --rtl $(LEVEL_DESIGN) \
+	  $(RTL_CHECKS_OUT)/four_state_rtl_no_reset.txt $(RTL_CHECKS_OUT)/four_state_rtl_no_reset
+	$(PYTHON) scripts/four_state_sim.py --expect-fail id --id $(OTHER_ID) --rtl $(LEVEL_DESIGN) \
+	  $(RTL_CHECKS_OUT)/four_state_rtl_other_id.txt $(RTL_CHECKS_OUT)/four_state_rtl_other_id
+	$(PYTHON) scripts/four_state_sim.py --id $(LEVEL_ID) --rtl $(LEVEL_DESIGN) \
+	  $(RTL_CHECKS_OUT)/four_state_rtl.txt $(RTL_CHECKS_OUT)/four_state_rtl
 
-four-state-netlist: $(FLOW_OUT)/6_final.odb
-	$(PINNED) $(PYTHON) scripts/four_state_sim.py --expect-fail --netlist $(FINAL_NETLIST) \
+four-state-netlist: $(LEVEL_FLOW)/6_final.odb
+	$(PINNED) $(PYTHON) scripts/four_state_sim.py --expect-fail --id $(LEVEL_ID) --netlist $(FINAL_NETLIST) \
 	  $(CHECKS_OUT)/four_state_netlist_no_reset.txt $(CHECKS_OUT)/four_state_netlist_no_reset
-	$(PINNED) $(PYTHON) scripts/four_state_sim.py --netlist $(FINAL_NETLIST) \
+	$(PINNED) $(PYTHON) scripts/four_state_sim.py --expect-fail id --id $(OTHER_ID) --netlist $(FINAL_NETLIST) \
+	  $(CHECKS_OUT)/four_state_netlist_other_id.txt $(CHECKS_OUT)/four_state_netlist_other_id
+	$(PINNED) $(PYTHON) scripts/four_state_sim.py --id $(LEVEL_ID) --netlist $(FINAL_NETLIST) \
 	  $(CHECKS_OUT)/four_state_netlist.txt $(CHECKS_OUT)/four_state_netlist
 
 # Floorplan, scan, routing-layer and Vt targets on the routed design
-floorplan-final: $(FLOW_OUT)/6_final.odb
+floorplan-final: $(LEVEL_FLOW)/6_final.odb
 	@mkdir -p $(CHECKS_OUT)
-	set -o pipefail; $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_OUT)/6_final.odb flow/config.mk | tee $(CHECKS_OUT)/floorplan.txt
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/check_floorplan.py $(LEVEL_FLOW)/6_final.odb flow/config.mk | tee $(CHECKS_OUT)/floorplan.txt

@@ -219,3 +219,69 @@ row names the check or stage that showed it.
        resets of either domain alone keep the four-cycle minimum.
      - four-state simulation of the final netlist (power-up sequence), bench
        run ``core_reset``
+
+Review of ECO 1
+---------------
+
+Release 1.1 adds ``TE_CLIPPED`` and the new ``ID`` as an ECO on the routed
+database of release 1.0. The plan of that ECO was reviewed against the
+released specification, interface, RTL and sign-off configuration before
+any work on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The leaf that clocks ``count_q`` carries about 20 clock pins. Hanging
+       the new registers on it doubles its load, takes its slew at TT past
+       the 60 ps clock limit and moves the clock of signed-off registers by
+       10 to 20 ps. The ECO's repair acts only on the 320 ps data slew limit,
+       so nothing would catch it.
+     - high
+     - The new registers get a clock buffer of their own on the parent net
+       of ``count_q``'s leaves, sized and placed so that their mean arrival
+       matches ``count_q``'s.
+     - the ECO stage's clock check before the route (clock slew at TT, new
+       registers against ``count_q``, every sink under the parent net against
+       release 1.0), and the sign-off's clock checks at ``eja_eco1``
+   * - E2
+     - The core chains hold 505 to 522 flip-flops. The new registers on one
+       chain would spread the chains by more than 5%.
+     - medium
+     - The new registers are split between the two shortest core chains
+       that pass near them.
+     - the ECO stage's chain balance check, the floorplan and scan check and
+       the scan shift of all 16 chains on the ECO's final netlist
+   * - E3
+     - The four-state simulation expects release 1.0's ``ID`` and the scan
+       shift simulation 1.0's chains, so release 1.1 cannot pass its own
+       checks.
+     - medium
+     - Each level's identification and chain report are arguments of the
+       scripts.
+     - ``make own-checks`` and ``make own-checks-eco1``, each four-state
+       run after one with the other level's ``ID`` that must fail
+   * - E4
+     - The count's long path runs from the feed register's positions
+       through ``take``, the population count and the 22-bit adder.
+       Registering the compares of ``te`` would gain nothing.
+     - low
+     - The eight ``take`` and clip bits are registered and summed a cycle
+       later, so the count is final one cycle after ``AVG_COUNT``.
+     - bench reads of ``TE_CLIPPED`` as soon as ``STATUS.DONE`` reads 1, and
+       the bench's check that the count does not change once ``DONE`` is set
+   * - E5
+     - With the documents in the patch, the committed interface would still
+       describe release 1.0 only, and a model that learned the new ``ID``
+       in place would break the locked 1.0 cases.
+     - low
+     - The specification and interface describe both releases, and the
+       model takes the release as a parameter.
+     - release 1.0's bench at ``eja`` on its unchanged cases, and the ECO's
+       bench at ``eja_eco1`` on cases that the 1.1 model writes

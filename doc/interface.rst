@@ -222,7 +222,8 @@ Register map
 ------------
 
 Addresses are byte addresses. Reset values apply after a core reset. Fields
-not listed read 0 and ignore writes.
+not listed read 0 and ignore writes. Release 1.1 differs from release 1.0 only
+in the value of ``ID`` and in the register ``TE_CLIPPED``.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +236,8 @@ not listed read 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - identification ``0x454A4101``
-     - 0x454A4101
+     - identification of the release
+     - 0x454A4101 in release 1.0, 0x454A4102 in release 1.1
    * - 0x0004
      - ``STATUS``
      - RO
@@ -245,7 +246,7 @@ not listed read 0 and ignore writes.
    * - 0x0008
      - ``CONTROL``
      - WO
-     - [0] ``ARM``: write 1 to arm the averager (clears ``DONE``)
+     - [0] ``ARM``: write 1 to arm the averager (clears ``DONE``, ``AVG_COUNT`` and ``TE_CLIPPED``)
      - 0
    * - 0x000C
      - ``APPLY``
@@ -256,6 +257,11 @@ not listed read 0 and ignore writes.
      - ``AVG_COUNT``
      - RO
      - [21:0] symbols taken by the last accumulation
+     - 0
+   * - 0x0014
+     - ``TE_CLIPPED``
+     - RO
+     - [21:0] symbols taken by the last accumulation whose timing error is +127 or -128. Release 1.1 only. In release 1.0 the address gives an error response.
      - 0
    * - 0x0020
      - ``PATTERN``
@@ -365,6 +371,10 @@ Accesses that meet
      - The register changes, and the running accumulation keeps the values it started with.
    * - ``LMS_STATE`` read during a record
      - Returns the state at some group near the read. After the record has drained it returns the final state.
+   * - ``AVG_COUNT`` or ``TE_CLIPPED`` read while ``ACCUMULATING``
+     - Returns the count so far. Neither count falls before the next ``CONTROL.ARM``, and ``TE_CLIPPED`` never exceeds an ``AVG_COUNT`` read made at the same time or later.
+   * - ``AVG_COUNT`` or ``TE_CLIPPED`` read in the access right after a ``STATUS`` read with ``DONE`` set
+     - Returns the final count, which holds until the next ``CONTROL.ARM``.
 
 Resets
 ------
@@ -377,7 +387,7 @@ Resets
    * - Power-up
      - Both resets low together, and ``core_rst_n`` low until ``presetn`` has been low for four ``pclk`` cycles. Before its first reset the bridge's answer to the core reset notice is unknown, so a shorter core reset at power-up is not allowed.
    * - ``core_rst_n`` low
-     - Every ``core_clk`` register takes its reset value within three cycles. The record in progress is lost and ``s_axis_tready`` and ``m_axis_tvalid`` are low. The macros keep their contents.
+     - Every ``core_clk`` register takes its reset value within three cycles. The record in progress is lost and ``s_axis_tready`` and ``m_axis_tvalid`` are low. An accumulation in progress stops, and ``AVG_COUNT`` and ``TE_CLIPPED`` read 0. The macros keep their contents.
    * - APB access while the core is in reset
      - Completes at once (one wait state at most) with an error response and no effect.
    * - APB access pending when ``core_rst_n`` falls
@@ -387,7 +397,7 @@ Resets
    * - Core reset shorter than a ``pclk`` period
      - Seen by the bridge all the same, because the core holds the notice until the bridge answers it. A pending access ends with an error response, and a pending write has no effect.
    * - ``presetn`` low
-     - The bridge is reset, ``apb_pready`` and ``apb_pslverr`` are low. The core keeps running, including any record in progress.
+     - The bridge is reset, ``apb_pready`` and ``apb_pslverr`` are low. The core keeps running, including any record in progress and the counts of an accumulation.
    * - APB access pending when ``presetn`` falls
      - Abandoned. A write that had already reached the core takes effect, otherwise it is dropped.
    * - APB access in the first ``pclk`` cycle after ``presetn`` rises

@@ -469,6 +469,10 @@ large gains amplify. On the reference channel of the workload, about half of
 the symbols of the pairs that end on a middle level report a saturated error
 of +127 or -128 (0.5 UI), 21% of all symbols. Their sums in the averager are
 clipped in the same way, so per-position means of those pairs read short.
+In release 1.0 software cannot tell how many of the summed errors were
+clipped. Release 1.1 counts them in ``TE_CLIPPED`` (see Averager), and the
+ratio ``TE_CLIPPED / AVG_COUNT`` (0.21 in the workload) tells software how far
+the means can be trusted when it sets ``TE_WEIGHT`` and the CTLE entry.
 
 Output
 ------
@@ -532,6 +536,17 @@ comes first. The averager then writes every word it still holds, sets
 ``STATUS.DONE`` and reports the number of symbols it has taken in
 ``AVG_COUNT``. Positions that the first repetition never reached are not
 written, and their contents are not defined.
+
+In release 1.1 the averager also counts, in ``TE_CLIPPED``, the symbols it
+takes whose ``te`` is +127 or -128. It counts exactly the symbols that
+``AVG_COUNT`` counts, so the lanes without a symbol in the last group of a
+record and the lanes past position ``N - 1`` in the last repetition are left
+out of both. A record that ends before symbol ``R*N - 1`` is counted up to
+its last symbol. Release 1.0 has no such count.
+
+Each count starts from 0 at ``CONTROL.ARM`` and after a core reset, grows
+while the averager accumulates, and is final when ``STATUS.DONE`` is set. The
+largest count, 256 x 8,191 = 2,096,896, fits in 22 bits.
 
 The symbol in each lane is filed by its pattern position, which splits a group
 that crosses the end of the pattern correctly. A group can close two words in

@@ -52,10 +52,11 @@ ECO1_TAP_BUFFER = BUFx2_ASAP7_75t_L
 ECO1_SCAN_RADIUS_UM = 30
 ECO1_CLOCK_SLEW_PS = 60
 ECO1_CLOCK_TOLERANCE_PS = 10
+ECO1_CHECK_MERGE_UM = 30
 export ECO1_TAP_SLACK_PS ECO1_TAP_BUFFER ECO1_SCAN_RADIUS_UM ECO1_CLOCK_SLEW_PS ECO1_CLOCK_TOLERANCE_PS
 export CLOCK_WIRE_LAYER SLEW_MARGIN_PCT SETUP_MARGIN_PS CTS_BUFFER_SIZES ECO_BUFFER_PREFIX
 
-.PHONY: eco1-flow eco1-views
+.PHONY: eco1-flow eco1-views signoff-eco1
 
 # The stages below call make again on ECO1_FLOW, where they must not be defined twice.
 ifndef ECO1_NESTED
@@ -75,7 +76,7 @@ eco1_insert_settings := ECO1_TAP_SLACK_PS ECO1_TAP_BUFFER ECO1_SCAN_RADIUS_UM EC
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS VT_ORDER
 eco1_route_files := $(ECO1_INSERT)/5_eco_placed.odb flow/eco_rounds.py flow/eco_route.py flow/eco_check.tcl \
   flow/eco_timing.tcl flow/wire_shapes.py $(OPENROAD_COMMON)
-eco1_route_settings := ROUTE_THREADS ECO_CELL_CLEARANCE_UM ECO_CHECK_MARGIN_UM ECO_CHECK_ROUNDS \
+eco1_route_settings := ECO1_CHECK_MERGE_UM ROUTE_THREADS ECO_CELL_CLEARANCE_UM ECO_CHECK_MARGIN_UM ECO_CHECK_ROUNDS \
   DETAILED_ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 $(ECO1_STAMPS)/%.hash: FORCE
@@ -112,7 +113,7 @@ $(ECO1_INSERT)/5_eco_placed.odb: $(ECO1_STAMPS)/insert.hash
 # route of the changed nets in rounds
 $(ECO1_FLOW)/5_route.odb: $(ECO1_STAMPS)/route.hash
 	rm -f $@ $(ECO1_INSERT)/5_eco.odb
-	FLOW_OUT=$(ECO1_INSERT) ECO_ROUTE_PYTHON="$(ROUTE_PYTHON)" ECO_ROUTE_OPENROAD="$(ROUTE_OPENROAD)" \
+	FLOW_OUT=$(ECO1_INSERT) ECO_CHECK_MERGE_UM=$(ECO1_CHECK_MERGE_UM) ECO_ROUTE_PYTHON="$(ROUTE_PYTHON)" ECO_ROUTE_OPENROAD="$(ROUTE_OPENROAD)" \
 	  ECO_OPENROAD="$(OPENROAD)" ECO_CHECK_SCRIPT=$(call stage_script,flow/eco_check.tcl) \
 	  ECO_TIMING_SCRIPT=$(call stage_script,flow/eco_timing.tcl) \
 	  python3 flow/eco_rounds.py > $(ECO1_LOGS)/5_eco1_route.log 2>&1 || { tail -30 $(ECO1_LOGS)/5_eco1_route.log; exit 1; }
@@ -134,5 +135,17 @@ $(ECO1_FLOW)/reports/routed_eco1.png: $(ECO1_FLOW)/6_final.odb scripts/layout_pi
 	grep -hv '^#' $(ECO1_REPORTS)/5_eco_buffers.txt $(ECO1_FLOW)/reports/5_eco_buffers.txt > $(ECO1_FLOW)/reports/eco1_cells.txt
 	$(OPENROAD_PYTHON) scripts/layout_picture.py $< $@ $(ECO1_FLOW)/reports/eco1_cells.txt \
 	  > $(ECO1_LOGS)/picture_eco1.log 2>&1 || { tail -30 $(ECO1_LOGS)/picture_eco1.log; exit 1; }
+
+# Sign-off of the ECO's level, with its views, integration figures and own checks beside it
+ECO1_SIGNOFF_OUT ?= build/signoff/eja_eco1
+
+signoff-eco1: eco1-flow
+	@mkdir -p $(ECO1_LOGS)
+	status=0; \
+	$(MAKE) -k eco1-views own-checks-eco1 > $(ECO1_LOGS)/views_checks.log 2>&1 & side=$$!; \
+	signoff run $(ECO1_CONFIG) -D flow=$(ECO1_FLOW) --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	wait $$side || status=1; \
+	cat $(ECO1_LOGS)/views_checks.log; \
+	exit $$status
 
 endif

@@ -48,6 +48,34 @@ def markers_of(report):
     return list(dict.fromkeys((text, tuple(nets)) for text, nets in found))
 
 
+def merged(boxes):
+    """With ECO_CHECK_MERGE_UM set, overlapping areas are joined into their bounding boxes, up
+    to that size a side, until none can be joined. Each area costs the checker about 4 s of
+    setup, which a large ECO's thousands of nets would multiply into hours, and one area over
+    most of the die ran out of memory."""
+    if not os.environ.get("ECO_CHECK_MERGE_UM"):
+        return boxes
+    limit = float(os.environ["ECO_CHECK_MERGE_UM"]) * 1000
+    areas = [tuple(int(value) for value in box.split()) for box in boxes]
+    joined = True
+    while joined:
+        joined = False
+        result = []
+        for area in areas:
+            for index, other in enumerate(result):
+                union = (min(area[0], other[0]), min(area[1], other[1]), max(area[2], other[2]), max(area[3], other[3]))
+                overlap = area[0] <= other[2] and area[2] >= other[0] and area[1] <= other[3] and area[3] >= other[1]
+                small = union[2] - union[0] <= limit and union[3] - union[1] <= limit
+                if overlap and (small or union in (area, other)):
+                    result[index] = union
+                    joined = True
+                    break
+            else:
+                result.append(area)
+        areas = result
+    return [" ".join(str(value) for value in area) for area in areas]
+
+
 rounds = int(os.environ["ECO_CHECK_ROUNDS"])
 database = f"{out}/5_eco_placed.odb"
 release = []
@@ -75,7 +103,7 @@ for number in range(1, rounds + 1):
         break
     all_boxes = f"{logs}/5_eco_check_boxes{number}.txt"
     with open(all_boxes, "w") as sink:
-        sink.write("".join(box + "\n" for box in boxes))
+        sink.write("".join(box + "\n" for box in merged(boxes)))
     report = f"{reports}/5_eco_check.rpt"
     run(shlex.split(os.environ["ECO_ROUTE_OPENROAD"]) + [os.environ["ECO_CHECK_SCRIPT"]], f"{logs}/5_eco_check{number}.log",
         {"ECO_CHECK_DB": database, "ECO_CHECK_BOXES": all_boxes, "ECO_CHECK_REPORT": report})

@@ -18,6 +18,8 @@ WORDS = 1024
 FIELDS_PER_WORD = 8
 MACROS = 4
 OUTPUT_LANES = 8
+TE_LIMITS = (127, -128)
+RELEASES = ("1.0", "1.1")
 
 
 # Number formats
@@ -545,6 +547,11 @@ class Averager:
         return value
 
     @staticmethod
+    def clipped(trace, count):
+        """TE_CLIPPED after an accumulation that took the first `count` symbols of `trace`."""
+        return sum(te in TE_LIMITS for te in trace.symbol_values("te")[:count])
+
+    @staticmethod
     def location(index):
         """(macro, address) of word `index`."""
         return index % MACROS, index // MACROS
@@ -583,11 +590,13 @@ def dump_group(group, out):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="EJA reference model")
-    parser.add_argument("--dump", metavar="CASE", help="print every group of a case in tests/cases")
+    parser.add_argument("--dump", metavar="CASE", help="print every group of a case")
     parser.add_argument("--check", metavar="CASE", nargs="+", help="replay cases and compare with their files")
     parser.add_argument("--record", type=int, help="only this record of the case (from 0)")
     parser.add_argument("--groups", default=":", help="group range A:B of each record")
     parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--release", choices=RELEASES, default=RELEASES[0],
+                        help="register map of this release, and its folder of cases")
     args = parser.parse_args(argv)
 
     import eja_cases
@@ -595,7 +604,7 @@ def main(argv=None):
     if args.check:
         failed = False
         for name in args.check:
-            faults = eja_cases.check_case(name, args.lanes)
+            faults = eja_cases.check_case(name, args.lanes, args.release)
             print(f"{name}: {'PASS' if not faults else 'FAIL'}")
             for fault in faults:
                 print(f"  {fault}")
@@ -603,7 +612,7 @@ def main(argv=None):
         return 1 if failed else 0
 
     if args.dump:
-        device = eja_cases.replay(args.dump, args.lanes)
+        device = eja_cases.replay(args.dump, args.lanes, args.release)
         first, _, last = args.groups.partition(":")
         out = sys.stdout
         for number, (trace, offset) in enumerate(zip(device.traces, device.output_offsets)):

@@ -9,10 +9,10 @@ import sys
 
 import eja_cases as rc
 from eja_cases import (
-    APPLY, APPLY_LOAD_TAPS, AVG_COUNT, CONTROL, HEADER, ID, LMS_STATE, PATTERN, STATUS, SUMS,
-    Device, encode_settings, pack_beats,
+    APPLY, APPLY_LOAD_TAPS, AVG_COUNT, CONTROL, HEADER, ID, LMS_STATE, PATTERN, STATUS, SUMS, TE_CLIPPED,
+    Device, case_root, encode_settings, pack_beats,
 )
-from eja_model import COEFFICIENTS, FFE_TAPS, SAMPLES_PER_BEAT, EjaModel, Settings
+from eja_model import COEFFICIENTS, FFE_TAPS, RELEASES, SAMPLES_PER_BEAT, EjaModel, Settings
 from stimulus import Channel, align, prbs13q, sampling_offsets
 
 # Reference channel and its equalizer
@@ -108,9 +108,14 @@ def reference_weights():
 
 
 class Case:
-    def __init__(self, name, description):
+    def __init__(self, name, description, release):
         self.name = name
+        self.release = release
         self.description = description
+        if release != "1.0":
+            self.description = description + [
+                f"Release {release}: TE_CLIPPED is read beside every AVG_COUNT and after every CONTROL.ARM.",
+            ]
         self.beats = []
         self.commands = []
         self.latency = False
@@ -141,6 +146,8 @@ class Case:
         self.write(PATTERN, self.written[PATTERN])
         self.write(CONTROL, 1)
         self.read(STATUS)
+        if self.release != "1.0":
+            self.read_count()
 
     def add_beats(self, samples):
         self.beats.extend(pack_beats(samples))
@@ -162,14 +169,19 @@ class Case:
         for position in positions:
             self.read(SUMS + 4 * position)
 
+    def read_count(self):
+        self.read(AVG_COUNT)
+        if self.release != "1.0":
+            self.read(TE_CLIPPED)
+
     def read_results(self):
         self.read(STATUS)
-        self.read(AVG_COUNT)
+        self.read_count()
         for i in range(FFE_TAPS):
             self.read(LMS_STATE + 4 * i)
 
     def build(self):
-        device = Device(self.beats)
+        device = Device(self.beats, release=self.release)
         commands = device.run(self.commands)
         return device, commands
 
@@ -189,7 +201,7 @@ class Case:
         if self.latency:
             pairs = rc.latency_pairs(device)
             put("latency.txt", [f"{beat} {group}" for beat, group in pairs], ["// beat group, both decimal"])
-        return device
+        return device, commands
 
 
 def lock_report(trace, symbols, ppm, start_ui=0.0, settle=4000):
@@ -224,13 +236,21 @@ def describe_lock(case, report, ppm):
 
 # Cases
 
-def case_small():
-    case = Case("small", [
-        "One record of 41 beats at +100 ppm, loop and LMS on, averager N = 32, R = 4.",
-    ])
+def case_small(release):
     settings = nominal_settings(freq_init=freq_for(100), freeze=False, lms_mu=5)
+    repeats = 4
+    if release != "1.0":
+        # The measured weights clip about a fifth of te, which gives TE_CLIPPED something to count.
+        # With R = 16 the record ends the accumulation, and a reset anywhere in the record meets it.
+        settings = settings.with_changes(te_weights=reference_weights())
+        repeats = 16
+    case = Case("small", [
+        f"One record of 41 beats at +100 ppm, loop and LMS on, averager N = 32, R = {repeats}.",
+    ], release)
+    if release != "1.0":
+        case.description.append("The record ends the accumulation. TE_WEIGHT as measured on the reference channel.")
     case.settings(settings)
-    case.arm(32, 4)
+    case.arm(32, repeats)
     symbols = prbs13q(400)
     case.record(capture(symbols, 41, ppm=100, seed=11))
     case.wait()
@@ -239,11 +259,11 @@ def case_small():
     return case
 
 
-def case_workload():
+def case_workload(release):
     case = Case("workload", [
         "PRBS13Q, 4 repetitions in one record at +300 ppm with ISI and noise.",
         "Loop on from phase 0 and integrator 0, LMS frozen, averager N = 8191, R = 4.",
-    ])
+    ], release)
     case.stall(False)
     ppm = 300
     repeats = 4
@@ -272,12 +292,12 @@ LMS_START_TAPS = (0, 0, -16, 96, 0, -8, 0, 0, 0, 0)
 LMS_LOADED_TAPS = (0, 4, -20, 100, 0, -10, 0, 2, 0, 0)
 
 
-def case_lms():
+def case_lms(release):
     case = Case("lms", [
         "Two records of 3,200 beats at -250 ppm with the loop on and the LMS adapting from its start.",
         "Record 0: APPLY at group 1500 freezes the LMS, lowers the loop gains and sets the measured TE_WEIGHT.",
         "Record 1: new FFE taps and APPLY with LOAD_TAPS at group 1800, LMS still adapting.",
-    ])
+    ], release)
     ppm = -250
     symbols = prbs13q(30000)
 
@@ -319,11 +339,11 @@ def case_lms():
 PATTERN_RUNS = ((32, 4), (33, 4), (40, 4), (47, 4), (48, 4), (62, 4), (127, 4), (8176, 2), (8191, 2))
 
 
-def case_patterns():
+def case_patterns(release):
     case = Case("patterns", [
         "One record per pattern length at +150 ppm, each a repeated pattern with the averager armed.",
         "Lengths " + ", ".join(f"{n} (R = {r})" for n, r in PATTERN_RUNS) + ".",
-    ])
+    ], release)
     ppm = 150
     case.stall(True)
     base = prbs13q(8191)
@@ -343,7 +363,7 @@ def case_patterns():
         case.record(capture(symbols, beats_for(count, ppm), ppm=ppm, seed=30 + number))
         case.wait()
         case.read(STATUS)
-        case.read(AVG_COUNT)
+        case.read_count()
         words = -(-length // 8) * 8
         if length < 1024:
             positions = range(words)
@@ -353,10 +373,10 @@ def case_patterns():
     return case
 
 
-def case_short_pattern():
+def case_short_pattern(release):
     case = Case("short_pattern", [
         "Full rate without stalls: N = 33 with R = 256 at +200 ppm, then N = 127 with R = 64 at -200 ppm.",
-    ])
+    ], release)
     case.stall(False)
     base = prbs13q(127)
     for number, (length, repeats, ppm) in enumerate(((33, 256, 200), (127, 64, -200))):
@@ -366,7 +386,7 @@ def case_short_pattern():
         case.arm(length, repeats)
         case.record(capture(symbols, beats_for(count, ppm), ppm=ppm, seed=40 + number))
         case.wait()
-        case.read(AVG_COUNT)
+        case.read_count()
         case.read_sums(range(-(-length // 8) * 8))
     return case
 
@@ -376,15 +396,18 @@ def last_group_fill(samples, settings):
     return trace.groups[-1].symbols, trace.symbol_count
 
 
-def case_record_end():
+def case_record_end(release):
     case = Case("record_end", [
         "Record ends: every fill of the last group, odd symbol counts, an idle gap inside a record,",
         "an accumulation cut short by the record end, back-to-back records and one-beat records.",
-    ])
+    ], release)
     case.stall(False)
     ppm = 5000
     symbols = prbs13q(2000)
     settings = nominal_settings(freq_init=freq_for(ppm))
+    if release != "1.0":
+        settings = settings.with_changes(te_weights=reference_weights())
+        case.description.append("TE_WEIGHT as measured on the reference channel, and the record of fill 1 averaged.")
     case.settings(settings)
 
     # every fill of the last group; odd fills give odd symbol counts
@@ -401,8 +424,15 @@ def case_record_end():
     for fill in sorted(found):
         offset, samples = found[fill]
         case.settings(settings.with_changes(freq_init=freq_for(offset)))
+        averaged = fill == 1 and release != "1.0"
+        if averaged:
+            # lanes 1 to 7 of the last group hold no symbol and are left out of both counts
+            case.arm(8191, 1)
         case.record(samples)
         case.wait()
+        if averaged:
+            case.read(STATUS)
+            case.read_count()
     case.settings(settings)
 
     # idle gap in the middle of a record
@@ -420,7 +450,7 @@ def case_record_end():
     case.record(short)
     case.wait()
     case.read(STATUS)
-    case.read(AVG_COUNT)
+    case.read_count()
     taken = EjaModel().run_record(short, settings).symbol_count
     case.read_sums(range(taken))
 
@@ -519,11 +549,11 @@ def coverage(trace, settings):
     return counts
 
 
-def case_rounding():
+def case_rounding(release):
     case = Case("rounding", [
         "Random full-scale samples with directed runs, loop off: one record per phase step (64),",
         "cycling CTLE entries, FFE taps, DFE settings and TE_WEIGHT extremes, then loop and LMS limits.",
-    ])
+    ], release)
     case.stall(False)
     generator = random.Random(60)
     total = None
@@ -579,22 +609,39 @@ CASES = {
 }
 
 
+def count_lines(commands):
+    """AVG_COUNT and TE_CLIPPED of every accumulation that a script reads after its WAIT."""
+    lines = []
+    count = None
+    for kind, address, data in commands:
+        if kind == "R" and address == AVG_COUNT:
+            count = data
+        elif kind == "R" and address == TE_CLIPPED and count:
+            lines.append(f"AVG_COUNT {count}, TE_CLIPPED {data} ({100 * data / count:.1f}%)")
+            count = None
+    return lines
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="write the EJA test cases")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--release", choices=RELEASES, default=RELEASES[0], help="register map of the cases")
+    parser.add_argument("--out", help="folder of the cases (default: the release's folder in tests/cases)")
     args = parser.parse_args(argv)
-    root = os.path.normpath(args.out)
+    root = os.path.normpath(args.out or case_root(args.release))
     total = 0
     for name in args.names or CASES:
-        case = CASES[name]()
-        device = case.save(root)
+        case = CASES[name](args.release)
+        device, commands = case.save(root)
         size = sum(os.path.getsize(os.path.join(root, name, f)) for f in os.listdir(os.path.join(root, name)))
         total += size
         print(f"{name}: {len(case.beats)} beats, {len(device.traces)} records, {len(device.outputs)} output groups,"
               f" {sum(t.symbol_count for t in device.traces)} symbols, {size // 1024} KiB")
         for line in case.summary:
             print(f"  {line}")
+        if args.release != "1.0":
+            for line in count_lines(commands):
+                print(f"  {line}")
     print(f"total {total // 1024} KiB")
     return 0
 

@@ -356,14 +356,15 @@ def test_device_refuses_timing_dependent_reads():
     device.execute(("B", 4, None))
     with pytest.raises(rc.CaseError):
         device.execute(("R", rc.STATUS, None))
-    assert device.execute(("R", rc.ID, None))[2] == rc.ID_VALUE
+    assert device.execute(("R", rc.ID, None))[2] == rc.ID_VALUES["1.0"]
 
 
 # Case files
 
+@pytest.mark.parametrize("release", em.RELEASES)
 @pytest.mark.parametrize("name", CASES)
-def test_case_files_match_the_model(name):
-    assert rc.check_case(name) == []
+def test_case_files_match_the_model(name, release):
+    assert rc.check_case(name, release=release) == []
 
 
 @pytest.fixture
@@ -407,15 +408,162 @@ def test_check_notices_a_missing_group_and_a_wrong_latency(tmp_path):
     assert any("groups" in fault for fault in rc.check_case(str(target)))
 
 
-def test_cases_regenerate_identically(tmp_path):
-    assert mc.main(["--out", str(tmp_path)]) == 0
+@pytest.mark.parametrize("release", em.RELEASES)
+def test_cases_regenerate_identically(tmp_path, release):
+    assert mc.main(["--release", release, "--out", str(tmp_path)]) == 0
     for name in CASES:
         generated = tmp_path / name
-        committed = rc.case_path(name)
+        committed = rc.case_path(name, release)
         files = sorted(os.listdir(committed))
         assert sorted(os.listdir(generated)) == files
         match, mismatch, errors = filecmp.cmpfiles(committed, generated, files, shallow=False)
         assert mismatch == [] and errors == []
+
+
+# Release 1.1: TE_CLIPPED and the identification
+
+def saturating_settings(**changes):
+    """Loud samples through the full weight clip most te, so the counts have work to do."""
+    return PASS_THROUGH.with_changes(te_weights=(4095,) * 16, **changes)
+
+
+def loud_samples(beats, seed):
+    generator = random.Random(seed)
+    return [generator.choice((-100, -40, 40, 100)) + generator.randint(-5, 5) for _ in range(16 * beats)]
+
+
+def clipped_in(values):
+    return sum(value in (127, -128) for value in values)
+
+
+def averaged_device(samples, settings, length, repeats, later=()):
+    """Replay of one averaged record, with `later` records left unsent."""
+    beats = rc.pack_beats(samples)
+    for record in later:
+        beats += rc.pack_beats(record)
+    device = rc.Device(beats, release="1.1")
+    for address, word in rc.encode_settings(settings.with_changes(pattern_length=length, pattern_repeats=repeats)):
+        device.execute(("W", address, word))
+    device.execute(("W", rc.CONTROL, 1))
+    device.execute(("B", len(samples) // 16, None))
+    device.execute(("WAIT", None, None))
+    return device
+
+
+def read(device, address):
+    return device.execute(("R", address, None))[2]
+
+
+def test_identification_and_te_clipped_address_by_release():
+    old = rc.Device(rc.pack_beats([0] * 16))
+    new = rc.Device(rc.pack_beats([0] * 16), release="1.1")
+    assert old.read(rc.ID) == (True, 0x454A4101) and new.read(rc.ID) == (True, 0x454A4102)
+    assert old.read(rc.TE_CLIPPED) == (False, 0)
+    assert new.read(rc.TE_CLIPPED) == (True, 0)
+    assert not old.write(rc.TE_CLIPPED, 1) and not new.write(rc.TE_CLIPPED, 1)
+    assert new.read(rc.TE_CLIPPED + 2) == (False, 0)
+    with pytest.raises(ValueError):
+        rc.Device([], release="1.2")
+
+
+def test_te_clipped_is_refused_only_where_it_depends_on_timing():
+    for release, refused in (("1.0", False), ("1.1", True)):
+        device = rc.Device(rc.pack_beats([0] * 64), release=release)
+        device.execute(("B", 4, None))
+        if refused:
+            with pytest.raises(rc.CaseError):
+                device.execute(("R", rc.TE_CLIPPED, None))
+        else:
+            assert device.execute(("X", rc.TE_CLIPPED, None))
+
+
+@pytest.fixture(scope="module")
+def workload_1_1():
+    return rc.replay("workload", release="1.1")
+
+
+def test_workload_clips_about_a_fifth_of_its_timing_errors(workload_1_1):
+    device = workload_1_1
+    assert device.avg_count == 4 * 8191
+    trace = device.traces[0]
+    assert device.te_clipped == clipped_in(trace.symbol_values("te")[:4 * 8191])
+    assert 0.19 < device.te_clipped / device.avg_count < 0.23
+
+    # the same count from the timing errors of output.hex, lane by lane under tuser
+    errors = []
+    for word in rc.read_hex(os.path.join(rc.case_path("workload", "1.1"), "output.hex"), 23):
+        mask = word >> 80 & 0xFF
+        errors.extend(em.signed(word >> (16 + 8 * lane), 8) for lane in range(8) if mask >> lane & 1)
+    assert clipped_in(errors[:4 * 8191]) == device.te_clipped
+    assert clipped_in(errors) > device.te_clipped
+
+
+def test_arm_clears_both_counts():
+    samples = loud_samples(30, seed=70)
+    device = averaged_device(samples, saturating_settings(), 40, 2)
+    assert read(device, rc.AVG_COUNT) == 80
+    clipped = read(device, rc.TE_CLIPPED)
+    assert 0 < clipped <= 80
+    assert device.execute(("W", rc.CONTROL, 1))
+    assert read(device, rc.AVG_COUNT) == 0 and read(device, rc.TE_CLIPPED) == 0
+    assert read(device, rc.STATUS) == 1
+
+    # a refused arm leaves the counts alone
+    device.execute(("E", rc.CONTROL, 1))
+    assert read(device, rc.TE_CLIPPED) == 0
+
+
+def test_counts_stay_until_the_next_arm():
+    samples = loud_samples(30, seed=71)
+    device = averaged_device(samples, saturating_settings(), 40, 2, later=[samples])
+    clipped = read(device, rc.TE_CLIPPED)
+    device.execute(("B", 30, None))
+    device.execute(("WAIT", None, None))
+    assert read(device, rc.TE_CLIPPED) == clipped and read(device, rc.STATUS) == 4
+
+
+def test_record_ending_before_r_times_n_counts_what_was_taken():
+    samples = loud_samples(12, seed=72)
+    device = averaged_device(samples, saturating_settings(), 200, 2)
+    trace = device.traces[0]
+    assert trace.symbol_count < 400
+    assert device.avg_count == trace.symbol_count
+    assert device.te_clipped == clipped_in(trace.symbol_values("te")) > 0
+
+
+def test_masked_lanes_are_not_counted():
+    # a carry after group 0 leaves six lanes in the last group (see the last group rule test)
+    samples = loud_samples(14, seed=73)
+    settings = saturating_settings(phase_init=(1 << 24) - 1, freq_init=1)
+    device = averaged_device(samples, settings, 8191, 1)
+    trace = device.traces[0]
+    last = trace.groups[-1]
+    assert last.mask == 0x3F
+    assert clipped_in(last.te[6:]) > 0
+    every_lane = sum(clipped_in(group.te) for group in trace.groups)
+    assert device.te_clipped == clipped_in(trace.symbol_values("te")) == every_lane - clipped_in(last.te[6:])
+
+
+@pytest.mark.parametrize("length, repeats", [(33, 2), (47, 3), (62, 1)])
+def test_symbols_past_the_last_wrap_are_not_counted(length, repeats):
+    samples = loud_samples(20, seed=74 + length)
+    device = averaged_device(samples, saturating_settings(), length, repeats)
+    te = device.traces[0].symbol_values("te")
+    taken = length * repeats
+    assert device.avg_count == taken < len(te)
+    assert device.te_clipped == clipped_in(te[:taken])
+    # the group that holds the wrap carries clipped errors beyond it
+    beyond = te[taken:(taken // 8 + 1) * 8]
+    assert clipped_in(beyond) > 0
+
+
+def test_release_1_1_changes_only_the_register_map_and_two_weight_tables():
+    same = ("workload", "lms", "patterns", "short_pattern", "rounding")
+    for name in CASES:
+        for file_name in ("input.hex", "output.hex"):
+            old = os.path.join(rc.case_path(name), file_name)
+            new = os.path.join(rc.case_path(name, "1.1"), file_name)
+            assert filecmp.cmp(old, new, shallow=False) == (name in same or file_name == "input.hex")
 
 
 # Latency

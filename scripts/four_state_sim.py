@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Four-state Icarus run in which no control output of eja may be unknown after reset.
 
-Run as: scripts/four_state_sim.py [--expect-fail] (--rtl DESIGN_JSON | --netlist NETLIST) REPORT WORK_FOLDER
+Run as: scripts/four_state_sim.py [--expect-fail [reset|id]] --id ID (--rtl DESIGN_JSON | --netlist NETLIST)
+        REPORT WORK_FOLDER
 """
 
 import argparse
@@ -27,13 +28,18 @@ QUALIFIED = ["m_axis_tdata_while_tvalid", "apb_prdata_while_pready"]
 MIN_CORE_SAMPLES = 500
 MIN_APB_SAMPLES = 40
 
-# accesses of the bench: address, write, data that must come back (None where free)
-ACCESSES = [
-    ("read", 0x0000, None),
-    ("write", 0x0030, 0x0000005A),
-    ("read", 0x0030, 0x0000005A),
-    ("read", 0x0000, 0x454A4101),
-]
+ID_ADDRESS = 0x0000
+
+
+def bench_accesses(identification):
+    """Accesses of the bench: kind, address, data that must come back (None where free)."""
+    return [
+        ("read", ID_ADDRESS, None),
+        ("write", 0x0030, 0x0000005A),
+        ("read", 0x0030, 0x0000005A),
+        ("read", ID_ADDRESS, identification),
+    ]
+
 
 # Icarus 13 has no packed array parameters. A two-dimensional packed localparam that is only
 # used whole is flattened to one vector of the same bits in a copy of its file.
@@ -105,7 +111,7 @@ def parse(output):
     return reset, outputs, accesses
 
 
-def judge(outputs, accesses, checked, lines):
+def judge(outputs, accesses, expected_accesses, checked, lines):
     """Failures of one run, each as a line."""
     failures = []
     lines.append(f"{'output':<26} {'samples':>8} {'unknown':>8} {'first unknown (ns)':>19}  result")
@@ -126,7 +132,7 @@ def judge(outputs, accesses, checked, lines):
         lines.append(f"{name:<26} {samples:>8} {unknown:>8} {first if unknown else '':>19}  {result}")
 
     lines.append("")
-    for (kind, address, expected), seen in zip(ACCESSES, accesses + [None] * len(ACCESSES)):
+    for (kind, address, expected), seen in zip(expected_accesses, accesses + [None] * len(expected_accesses)):
         if seen is None:
             failures.append(f"APB {kind} of 0x{address:04x} not reported")
             continue
@@ -139,8 +145,8 @@ def judge(outputs, accesses, checked, lines):
         elif expected is not None and (error != "0" or data != f"{expected:08x}"):
             failures.append(f"APB {kind} of 0x{address:04x}: data 0x{data}, error {error}, "
                             f"expected 0x{expected:08x} without error")
-    if len(accesses) > len(ACCESSES):
-        raise CheckError(f"{len(accesses)} APB accesses reported, {len(ACCESSES)} expected")
+    if len(accesses) > len(expected_accesses):
+        raise CheckError(f"{len(accesses)} APB accesses reported, {len(expected_accesses)} expected")
     return failures
 
 
@@ -149,8 +155,11 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--rtl", metavar="DESIGN_JSON", help="simulate the RTL listed in the design description")
     source.add_argument("--netlist", help="simulate a flat gate-level netlist with the ASAP7 cell models")
-    parser.add_argument("--expect-fail", action="store_true",
-                        help="never assert the resets, and pass only if a control output is then unknown")
+    parser.add_argument("--id", type=lambda value: int(value, 0), required=True,
+                        help="identification that the level's ID register must read, such as 0x454A4101")
+    parser.add_argument("--expect-fail", nargs="?", const="reset", choices=["reset", "id"],
+                        help="reset: never assert the resets, and pass only if a control output is then unknown; "
+                             "id: --id is another level's, and pass only if the ID read alone fails")
     parser.add_argument("--core-reset-cycles", type=int, default=40,
                         help="core_clk cycles of the power-up core reset (the presetn reset is four pclk cycles)")
     parser.add_argument("report")
@@ -158,8 +167,12 @@ def main():
     arguments = parser.parse_args()
 
     view = "RTL" if arguments.rtl else "gate-level netlist"
-    lines = [f"Four-state simulation of the {view}{', resets never asserted' if arguments.expect_fail else ''}", ""]
+    purpose = {None: "", "reset": ", resets never asserted", "id": ", against another level's ID"}
+    lines = [f"Four-state simulation of the {view}{purpose[arguments.expect_fail]}", "",
+             f"expected ID: 0x{arguments.id:08x}"]
+    expected_accesses = bench_accesses(arguments.id)
     failures = []
+    id_read = None
     error = None
     try:
         os.makedirs(arguments.work, exist_ok=True)
@@ -186,7 +199,7 @@ def main():
         sources = [BENCH, views, MACRO_MODEL] + sources + gate_sim.kit_files()
         image, compile_seconds = gate_sim.compile_bench(sources, "eja_xcheck_tb", arguments.work, MESSAGES)
         plusargs = [f"+core_reset_cycles={arguments.core_reset_cycles}"]
-        if arguments.expect_fail:
+        if arguments.expect_fail == "reset":
             plusargs.append("+no_reset")
         (output,), run_seconds = gate_sim.simulate(image, [plusargs], arguments.work)
         reset, outputs, accesses = parse(output)
@@ -195,7 +208,9 @@ def main():
                      "core outputs checked every core_clk cycle from their reset's release, APB outputs "
                      "every pclk cycle")
         lines.append("")
-        failures = judge(outputs, accesses, checked, lines)
+        failures = judge(outputs, accesses, expected_accesses, checked, lines)
+        if len(accesses) == len(expected_accesses) and accesses[-1][3] == "0":
+            id_read = accesses[-1][2]
         lines.append("")
         lines.append(f"Icarus: compile {compile_seconds:.0f} s, run {run_seconds:.0f} s")
         for failure in failures:
@@ -207,11 +222,21 @@ def main():
     unknown = [failure for failure in failures if " unknown in " in failure]
     if error:
         verdict, status = "FOUR-STATE ERROR: the check could not run", 1
-    elif arguments.expect_fail:
+    elif arguments.expect_fail == "reset":
         if unknown:
             verdict, status = "FOUR-STATE FAILED AS EXPECTED: control outputs unknown without reset", 0
         else:
             verdict, status = "FOUR-STATE EXPECT-FAIL MISSED: no control output was unknown without reset", 1
+    elif arguments.expect_fail == "id":
+        # Only a known identification other than the given one counts, and it must be the
+        # run's only failure, so that an unknown or failed read cannot pass for it.
+        mismatch = (id_read is not None and re.fullmatch(r"[0-9a-f]{8}", id_read) is not None
+                    and int(id_read, 16) != arguments.id)
+        if mismatch and len(failures) == 1:
+            verdict, status = f"FOUR-STATE FAILED AS EXPECTED: ID reads 0x{id_read}, not 0x{arguments.id:08x}", 0
+        else:
+            verdict, status = (f"FOUR-STATE EXPECT-FAIL MISSED: the ID read of 0x{arguments.id:08x} "
+                               "did not fail alone"), 1
     elif failures:
         verdict, status = "FOUR-STATE FAIL", 1
     else:
