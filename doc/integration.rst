@@ -16,6 +16,42 @@ The tables of clock insertion delay, of the timing models' arcs and of the
 models against flat timing were measured by ``make integration-figures`` on
 clean-4's hand-off views and written by ``scripts/integration_figures.py``.
 
+Release 1.1
+-----------
+
+Release 1.1 is not signed off, and its views are not handed off. This
+section says what a parent will see change once it is. The ECO is meant to
+keep the ports, pins, pin order, outline and every cell of release 1.0 where
+they are, so that the abstract LEF of release 1.0 stands for 1.1. The
+sign-off's frozen check compares these with release 1.0's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x454A4101
+     - 0x454A4102
+   * - Address 0x0014
+     - unmapped, a read or write gives an error response
+     - ``TE_CLIPPED``, read-only, bits [21:0] (EJA interface, section
+       Register map)
+   * - Cells
+     - 90,063 after fill was left out (clean-4)
+     - 389 more before the route and 5 more from the repair after it (run
+       eco1-1)
+   * - Scan chains 10 and 11
+     - 511 and 509 flip-flops
+     - 526 and 524, each with 15 of the new registers
+
+Power, the timing models and the port timing figures of release 1.1 will
+come from its sign-off. Its new registers hang on a clock buffer of their
+own on the parent net of ``count_q``'s leaves, matched to their arrival
+(run eco1-1: -3.2 ps at TT before the route, with the 171 sinks of release
+1.0 under that net moved by at most 3.9 ps).
+
 Outline and orientation
 -----------------------
 

@@ -115,7 +115,7 @@ def tap(net):
     slack = slacks[net.getName()]
     buffer = odb.dbInst.create(block, tap_master, f"eco1_tap_{len(taps)}")
     buffer.findITerm("A").connect(net)
-    output = new_net(f"eco1_tap_{len(taps)}")
+    output = new_net(f"eco1_tap_net_{len(taps)}")
     buffer.findITerm("Y").connect(output)
     new_cells.append(buffer)
     pinned.add(buffer.getName())

@@ -25,17 +25,32 @@ purple, registers and APB black. Other cells are light grey.
 
 ## Status
 
-Signed off, release 1.0 (tag `v1.0`). Run clean-4 (`runs/clean-4.rst`) is
-`make signoff SIGNOFF_ARGS=--record` from an empty build folder, in a clean
-checkout of commit e5905a6 beside the specification's limits, and its
-sign-off, signoff-6 (`runs/signoff-6.rst`), ended SIGNOFF PASS at `eja` in
-both modes at SS, TT and FF, with the lock check comparing. The project's
-own checks passed on its final design. The release run on the same result,
-signoff-7 (`signoff run signoff/eja.toml --release`, `runs/signoff-7.rst`),
-ended SIGNOFF PASS (29 checks, the record check comparing every figure
-with `runs/signoff.csv`). The release commit adds only the records of these runs
-and the figures taken from them to commit e5905a6, whose design, constraints
-and flow it keeps unchanged.
+Release 1.0 is the signed-off release: commit 44d64c2, which adds only run
+records and figures to commit e5905a6 and keeps its design, constraints and
+flow. Run clean-4 (`runs/clean-4.rst`) is `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder, in a clean checkout of
+commit e5905a6 beside the specification's limits, and its sign-off,
+signoff-6 (`runs/signoff-6.rst`), ended SIGNOFF PASS at `eja` in both modes
+at SS, TT and FF, with the lock check comparing. The project's own checks
+passed on its final design. The release run on the same result, signoff-7
+(`signoff run signoff/eja.toml --release`, `runs/signoff-7.rst`), ended
+SIGNOFF PASS (29 checks, the record check comparing every figure with
+`runs/signoff.csv`). Releases are named by commit. An earlier version of this
+file named a tag for release 1.0 that was never part of the repository.
+
+Release 1.1 is not signed off. It adds the read-only register `TE_CLIPPED`
+at 0x0014 (the number of symbols of the last accumulation whose timing error
+is clipped at +127 or -128) and reads `ID` as 0x454A4102. On the workload's
+channel about 21% of the symbols report a clipped timing error, and their
+sums in the averager read short, so software needs that count when it sets
+`TE_WEIGHT` and the CTLE entry (EJA specification, sections Timing error in
+1/256 UI and Averager). The change is an ECO on release 1.0's routed
+database: the patches in `eco/` change a copy of the locked RTL and bench,
+and the ECO stage (`flow/eco1.mk`) inserts the resynthesized logic into 1.0's
+final database without moving any of its cells. Its function checks pass
+(bench, mutants, coverage, four-state RTL, in `make test`). The layout of
+run eco1-1 (`runs/eco1-1.rst`) is the first full pass of the ECO stage, and
+its open classes are listed under Open items.
 
 The RTL is frozen (commit 213cd4d) and the outline is fixed from 54%
 starting utilization. The die area (42,966 um2) is one of the locked limits
@@ -77,6 +92,32 @@ cannot meet the throughput target, so the design stays at 8 lanes
 (`runs/trial-synthesis-lanes.rst`).
 
 ## Open items
+
+Release 1.1:
+
+- The ECO's route in rounds does not converge on this ECO. Its first pass
+  reroutes every net with a pin within 0.1 um of a new cell, 1,575 nets,
+  with all other wires held, and the router does not check corner spacing
+  against held wires. The rule check after the second round still names 537
+  markers on rerouted nets (run eco1-1). The next attempt must release far
+  fewer nets around the new cells, or route the ECO's nets together with
+  their neighbours' wires unheld.
+- Hold misses that the ECO stage's repair after the route cannot mend, since
+  it only buffers in front of an endpoint and the response registers' D
+  inputs have under 10 ps of setup slack: `averager_clipped[0]_reg` reaches
+  `response_data[0]_reg` through one gate while its clock arrives about 55 ps
+  before that register's at FF (-5.6 ps, run eco1-1). The repair of the new
+  logic before the route needs a hold pass on the new nets alone. A trial of
+  `repair_timing -hold` there stopped on RSZ-3009 at a new register whose
+  scan output also feeds a cell of release 1.0.
+- The bench checks that `TE_CLIPPED` is final as soon as `STATUS.DONE` reads
+  1 only through APB reads, which come about 50 core cycles apart, so it
+  would miss a count that is late by one or two cycles. A count made late by
+  64 cycles on purpose is caught only by the `record_end` run.
+- Release 1.1 has no clean run, no sign-off at `eja_eco1` and no release run
+  yet, and `runs/signoff.csv` has no figures of it.
+
+Release 1.0:
 
 - Five of the window's six port clock gates reach only 2.4 to 8.4 ps ahead
   of the mean arrival instead of 10 ps, because no ungated net within 60 um
@@ -127,9 +168,10 @@ cannot meet the throughput target, so the design stays at 8 lanes
 | `doc/` | specification, interface (ports, registers, outcomes of meeting accesses), design review table, integration notes and the figure tables they include |
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists the files |
+| `eco/` | patches of release 1.1 (ECO 1) to the RTL, testbench and `design.json` of release 1.0, applied by make to a copy under `build/eco1/src` |
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route |
+| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, and the ECO stage of release 1.1 (`flow/eco1.mk`) |
 | `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, layout picture, sign-off run summary |
 | `signoff/` | sign-off configuration, the specification's limits, and `pending` (open sign-off items) |
 | `runs/` | table of runs and their records |
@@ -140,21 +182,26 @@ cannot meet the throughput target, so the design stays at 8 lanes
 make test
 ```
 
-It runs the model's unit tests, then the testbench, mutants and coverage
-through the sign-off command, the RTL four-state simulation and the proofs of
-the surviving mutants, side by side
-with the flow from synthesis through global placement and scan stitching
-(with its checks of constraints, macros and supplies), the floorplan and scan
-check (and the same check on a floorplan built to fail), and the sign-off
-command's early check of constraints and taps on the placed database.
-`.ci/run` installs what it needs and calls it.
+It runs, side by side on the cores that it is given, the model's unit tests,
+the testbench, mutants and coverage of each release through the sign-off
+command (one run a release), the RTL four-state simulation of each release,
+the proofs of the surviving mutants, and the flow from synthesis through
+global placement and scan stitching (with its checks of constraints, macros
+and supplies), the floorplan and scan check (and the same check on a
+floorplan built to fail), and the sign-off command's early check of
+constraints and taps on the placed database. `.ci/run` installs what it
+needs and calls it. On 5 cores beside a routing run it took 14 min 16 s at
+commit f3d241f.
 
-`make signoff` builds every stage to GDS and the hand-off views (`make
-views`: GDS, abstract LEF, a timing model per corner, netlist, SPEF and the
-SDC of each mode), and runs the whole sign-off and the project's own checks
-(scan shift and four-state simulation of the final netlist, floorplan, scan,
-routing-layer and Vt check of the routed design). It takes hours and is not
-part of CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make signoff` builds release 1.0 through every stage to GDS and signs it
+off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
+timing model per corner, netlist, SPEF and the SDC of each mode) and the
+project's own checks (scan shift and four-state simulation of the final
+netlist, floorplan, scan, routing-layer and Vt check of the routed design).
+Beside that sign-off it builds release 1.1 by the ECO stage on 1.0's final
+database (`make eco1-flow`), and then signs it off at `eja_eco1` with its
+own views and checks (`make signoff-eco1`). It takes hours and is not part of
+CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for both levels.
 
 ## Reference model
 
