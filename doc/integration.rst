@@ -40,14 +40,14 @@ sign-off's frozen check compares these with release 1.0's final database.
        Register map)
    * - Cells
      - 90,063 after fill was left out (clean-4)
-     - 389 more before the route and 5 more from the repair after it (run
-       eco1-1)
+     - 394 more, none moved or removed (run eco1-1, sign-off 9)
    * - Scan chains 10 and 11
      - 511 and 509 flip-flops
      - 526 and 524, each with 15 of the new registers
 
-Power, the timing models and the port timing figures of release 1.1 will
-come from its sign-off. Its new registers hang on a clock buffer of their
+The timing models and the port timing figures of release 1.1 will come from
+its first passing sign-off. Sign-off 9 read 49.9 mW on the workload, against
+49.8 mW for release 1.0. Its new registers hang on a clock buffer of their
 own on the parent net of ``count_q``'s leaves, matched to their arrival
 (run eco1-1: -3.2 ps at TT before the route, with the 171 sinks of release
 1.0 under that net moved by at most 3.9 ps).

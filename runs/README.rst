@@ -200,12 +200,12 @@ uncertainty in.
      - 0
      - 0 router violations after 7 passes; ECO check: 1 marker after round 1, none after round 2; sign-off routing check passes (SIGNOFF PASS, 28 checks, lock compared)
      - 23,884 (58%)
-   * - `eco1-1 <eco1-1.rst>`_, `signoff-8 <signoff-8.rst>`_
+   * - `eco1-1 <eco1-1.rst>`_, `signoff-8 <signoff-8.rst>`_, `signoff-9 <signoff-9.rst>`_
      - working tree at 44d64c2 with the ECO's files of f3d241f (release 1.0 rebuilt from an empty build folder, then ECO 1)
      - release 1.0 by make to GDS and its sign-off; the ECO stage of release 1.1 by ``make eco1-flow``, its route and finish carried on by hand
-     - release 1.0: +5.6 at SS; ECO before its route: +8.2 on the placement estimate; after its route: -10.9, +5.2 after the ECO's swaps
+     - release 1.0: +5.6 at SS; ECO before its route: +8.2 on the placement estimate; after its route: -10.9, +5.5 in signoff-9
      - 0 (release 1.0)
-     - release 1.0: +5.0 at FF; ECO after its route: -21.1 at the ECO's last estimate
+     - release 1.0: +5.0 at FF; ECO: -4.5 at FF in signoff-9
      - 0
-     - release 1.0 as clean-4, SIGNOFF PASS (29 checks); ECO: router clean in each round, rule check 537 markers on rerouted nets after round 2, not converged
+     - release 1.0 as clean-4, SIGNOFF PASS (29 checks); ECO: router clean in each round, rule check 537 markers on rerouted nets after round 2, not converged; signoff-9 at eja_eco1: SIGNOFF FAIL (routing, drc, slack -4.5 ps hold, equiv, rtl, frozen listing, record)
      - release 1.0 as clean-4

@@ -91,3 +91,114 @@ merged into 66, found 992 markers, 537 of them on rerouted nets (365 corner
 spacing, 126 end-of-line keep-out, 24 end-of-line spacing, 22 metal
 spacing). The rounds did not converge: each rerouted net meets other held
 wires, whose corner spacing the router does not check.
+
+Repair after the route, fill and GDS
+------------------------------------
+
+The stage's routed database then went through release 1.0's own ECO
+(``flow/eco.tcl`` and its route in rounds) by make in the ECO's build folder.
+On the routed and extracted database setup read -10.9 ps
+(``sums_position[1]_reg`` through the read multiplexer and the two new gates
+to ``response_data[1]_reg``), and two flavour swaps took it to +5.2 ps. Hold
+read -7.6 ps. The ECO added 3 hold and 2 slew buffers, but could not buffer
+``response_data[0]_reg/D`` (-5.6 ps hold, +7.5 ps setup), whose short path
+comes from ``averager_clipped[0]_reg`` through one new gate. Its first route
+round rerouted 36 nets with no violation, and the rule check named 28
+markers on them; its second round ended with 2 violations after 64 passes,
+and the stage stopped. Fill, extraction and GDS (``flow/finish.tcl``,
+``flow/gds.sh``) were then run by hand on the database of the first round.
+Its final report reads setup +5.5 ps and hold -4.5 ps.
+
+The tap buffers' output nets had the buffers' own names, which the scan
+shift simulation could not compile. They were renamed in the final database
+(``eco1_tap_net_N``) and the netlist written again before the sign-off; the
+GDS holds no net names. ``flow/eco1_insert.py`` now names them so.
+
+Sign-off and own checks
+-----------------------
+
+Signoff-9 (``runs/signoff-9.rst``) ended SIGNOFF FAIL at ``eja_eco1`` with
+23 checks passed. Bench (14 of 14), gate simulation (20 of 20), coverage,
+mutants, structure, crossings, placement, grid, power, IR drop, LVS, clocks,
+electrical and the goals (394 cells added, none moved or removed) passed.
+The frozen check passed its six items, and failed only on an except entry
+(``FILLER*``) that matched no change, since removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Failure
+     - Cause
+   * - slack
+     - hold -4.5 ps at FF in both modes, one endpoint
+     - ``averager_clipped[0]_reg`` to ``response_data[0]_reg`` through one
+       gate, and the ECO's hold buffer goes only in front of the endpoint
+   * - routing, drc
+     - 360 corner-spacing markers on M2 and M3, 16 on M4, and a few metal
+       and end-of-line spacing ones; the deck's M2.S.6, M3.S.6, M4.S.2 and
+       M5.S.2
+     - the rule-check rounds of the ECO's route did not converge
+   * - equiv
+     - 23 response registers differ from the resynthesized netlist
+     - not shown; a likely cause is the state decode in codes that the
+       one-hot state machine never reaches
+   * - rtl
+     - 32 registers differ from the patched RTL, among them
+       ``response_error`` and Booth recoder registers of the resampler
+     - not explained; the resampler is not touched by the ECO
+   * - record
+     - no figures of release 1.1 in ``runs/signoff.csv``
+     - none recorded yet
+
+The worst paths through the new logic, from the sign-off's timing reports.
+Setup at SS is the design's worst, +5.5 ps, from the read multiplexer through
+one new gate:
+
+.. code-block:: text
+
+   Startpoint: sums_position[1]_reg
+   Endpoint: response_data[15]_reg
+        1    0.7125    0.0154    0.0261    1.2532 v eco1_read_063/Y (AO21x2_ASAP7_75t_SL)
+                                           0.0055   slack (MET)
+
+Hold at FF, the one miss. The new registers' buffer drives 30 sinks in
+37 ps, while ``response_data[0]_reg``'s leaf under the same parent net takes
+76 ps, so the count register launches about 54 ps before the response
+register captures:
+
+.. code-block:: text
+
+   Startpoint: averager_clipped[0]_reg
+   Endpoint: response_data[0]_reg
+       30   23.0324    0.0144    0.0373    0.1529 ^ eco1_clock_buffer/Y (BUFx16f_ASAP7_75t_L)
+        4    5.8233    0.0385    0.0448    0.2037 ^ averager_clipped[0]_reg/QN (SDFHx1_ASAP7_75t_L)
+        1    0.6505    0.0074    0.0045    0.2082 v eco1_read_090/Y (OAI21x1_ASAP7_75t_SL)
+       17   19.7709    0.0176    0.0761    0.2089 ^ clkbuf_leaf_8_core_clk_regs/Y (BUFx16f_ASAP7_75t_L)
+                                          -0.0045   slack (VIOLATED)
+
+The layout picture (``runs/routed-eco1-1.png``, written by
+``scripts/layout_picture.py`` with the list of new cells) shows the 394 new
+cells in green: the count, its clock buffer and the response logic in one
+group south of the macro row, about x = 195 um and y = 20 to 40 um, and the
+tap buffers beside their registers.
+
+``make own-checks-eco1`` passed on the final netlist: the scan shift of all
+16 chains (chains 10 and 11 now 526 and 524 flip-flops), after its broken
+netlist failed on chains 3 and 15 alone; the four-state simulation of the
+patched RTL and of the final netlist, each after runs without reset and
+with release 1.0's ``ID`` that failed; and the floorplan, scan, layer and
+Vt check (58.2% utilization, SLVT 19.1% of 90,457 cells).
+
+What the next pass changes
+--------------------------
+
+- The route: release only the nets whose pins the new cells block, or route
+  the ECO's nets with their neighbours' wires unheld, so that the router
+  keeps corner spacing.
+- Hold: a hold pass on the new nets alone before the route, with the new
+  registers' scan outputs to cells of release 1.0 kept out of it (a trial of
+  ``repair_timing -hold`` stopped on RSZ-3009 there).
+- Equivalence: take the decode from the same one-hot bits as the
+  synthesized logic, and check the rectification against the resynthesized
+  netlist before the insertion.

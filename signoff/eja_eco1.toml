@@ -62,8 +62,8 @@ reason = "read data and error response held stable by the core until the next re
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*", "averager_clipped*", "u_averager.clipped_take_q*", "FILLER*"]
-reason = "the ECO adds the count registers and their logic (eco1_*, averager_clipped, clipped_take_q), their own clock buffer on the parent net of count_q's leaves (eco1_clock_buffer), tap buffers and the response logic, and then hold and slew buffers (eco1_repair_*) from its repair after the route; fill is taken out for the new cells and placed again"
+except = ["eco1_*", "averager_clipped*", "u_averager.clipped_take_q*"]
+reason = "the ECO adds the count registers and their logic (eco1_*, averager_clipped, clipped_take_q), their own clock buffer on the parent net of count_q's leaves (eco1_clock_buffer), tap buffers and the response logic, and then hold and slew buffers (eco1_repair_*) from its repair after the route"
 
 # ECO targets: no cell of release 1.0 moves, and the ECO stays small
 [[goal]]

@@ -50,7 +50,8 @@ and the ECO stage (`flow/eco1.mk`) inserts the resynthesized logic into 1.0's
 final database without moving any of its cells. Its function checks pass
 (bench, mutants, coverage, four-state RTL, in `make test`). The layout of
 run eco1-1 (`runs/eco1-1.rst`) is the first full pass of the ECO stage, and
-its open classes are listed under Open items.
+its open classes are listed under Open items. Its layout picture, with the
+394 new cells in green, is `runs/routed-eco1-1.png`.
 
 The RTL is frozen (commit 213cd4d) and the outline is fixed from 54%
 starting utilization. The die area (42,966 um2) is one of the locked limits
@@ -86,6 +87,27 @@ records are in `runs/`.
 | Power (workload, 1.0 GHz) | reported | 49.8 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.4 mW clock, 0.87 mW leakage (TT) | signoff-6, e5905a6 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared; release run: SIGNOFF PASS, 29 checks | signoff-6 (clean-4), e5905a6; signoff-7, e5905a6 |
 
+Release 1.1 (ECO 1) is not signed off. Its figures below come from run
+eco1-1 (`runs/eco1-1.rst`) and its sign-off signoff-9 (`runs/signoff-9.rst`),
+made with the ECO files of commit f3d241f.
+
+| Item | Target | Measured | Run, commit |
+|---|---|---|---|
+| Bench runs against the 1.1 model | all pass | 14 of 14 items | signoff-9, f3d241f |
+| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-9, f3d241f |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (329 of 330) | signoff-9, f3d241f |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the survivors lie in logic of release 1.0 that the ECO does not touch | signoff-9, f3d241f |
+| Four-state simulation and scan shift | pass, each after a run that must fail | pass on the 1.1 RTL and final netlist; 16 of 16 chains (505 to 526 flops, and 97) | eco1-1, `make own-checks-eco1`, f3d241f |
+| Cells added, cells of 1.0 moved | at most 800, none | 394 added, 0 moved, 0 removed, 2 resized; 1,790 nets rerouted | signoff-9, f3d241f |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the ECO's cells | unchanged | signoff-9, f3d241f |
+| Clock of the new registers before the route, TT | within 10 ps of `count_q`, slew at most 60 ps | -3.2 ps, 30.6 ps; the 171 sinks of 1.0 under the same parent net moved by at most 3.9 ps | eco1-1, f3d241f |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | +5.5 ps | signoff-9, f3d241f |
+| Hold, FF, extracted, both modes | no negative slack | -4.5 ps at one endpoint (`response_data[0]_reg`) | signoff-9, f3d241f |
+| Equivalence with the resynthesized netlist, RTL match | pass | fail: 23 response registers (equiv), 32 registers (rtl) | signoff-9, f3d241f |
+| Routing and DRC | no violation | fail: 360 corner-spacing markers on M2 and M3 and 23 others, the same wires in the deck | signoff-9, f3d241f |
+| Static IR drop, power | at most 2% per rail; reported | pass; 49.9 mW (release 1.0: 49.8 mW) | signoff-9, f3d241f |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; equiv, rtl, frozen (an except entry that matched nothing, since removed), routing, drc, slack and record failed | signoff-9, f3d241f |
+
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 first estimate of about 50,000. Six lanes would be nearer that estimate but
 cannot meet the throughput target, so the design stays at 8 lanes
@@ -114,8 +136,13 @@ Release 1.1:
   1 only through APB reads, which come about 50 core cycles apart, so it
   would miss a count that is late by one or two cycles. A count made late by
   64 cycles on purpose is caught only by the `record_end` run.
-- Release 1.1 has no clean run, no sign-off at `eja_eco1` and no release run
-  yet, and `runs/signoff.csv` has no figures of it.
+- Its sign-off, signoff-9, also fails equiv (23 response registers differ
+  from the resynthesized netlist) and rtl (32 registers differ from the
+  patched RTL, among them release 1.0's resampler registers, which the ECO
+  does not touch). Neither cause is shown yet. `signoff/pending` lists every
+  open class of `eja_eco1` with its figure.
+- Release 1.1 has no clean run and no release run yet, and
+  `runs/signoff.csv` has no figures of it.
 
 Release 1.0:
 
