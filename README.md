@@ -217,8 +217,9 @@ global placement and scan stitching (with its checks of constraints, macros
 and supplies), the floorplan and scan check (and the same check on a
 floorplan built to fail), and the sign-off command's early check of
 constraints and taps on the placed database. `.ci/run` installs what it
-needs and calls it. On 5 cores beside a routing run it took 14 min 16 s at
-commit f3d241f.
+needs and calls it. From a clean clone with an empty HOME it took 7 min 23 s
+on the idle machine at commit 4137fab, and 14 min 16 s at commit f3d241f on
+5 cores beside a routing run.
 
 `make signoff` builds release 1.0 through every stage to GDS and signs it
 off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
