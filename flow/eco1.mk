@@ -35,8 +35,8 @@ eco1-coverage: eco1-mutants
 # ECO stage
 # The patched design is synthesized by the flow's own script into ECO1_FLOW. The count and the
 # response logic go into release 1.0's final database, are repaired and checked before their
-# route (flow/eco1_insert.py, flow/eco1_repair.tcl, flow/eco1_check.tcl), and routed in rounds
-# in ECO1_INSERT. The routed result is ECO1_FLOW's 5_route.odb, from which flow/flow.mk's own
+# route (flow/eco1_insert.py, flow/eco1_repair.tcl, flow/eco1_check.tcl), and routed in
+# ECO1_INSERT (flow/eco1_route.py). The routed result is ECO1_FLOW's 5_route.odb, from which flow/flow.mk's own
 # hold and slew repair, fill, extraction, GDS and views run with FLOW_OUT set to ECO1_FLOW.
 ECO1_FLOW := $(ECO1)/flow
 ECO1_INSERT := $(ECO1_FLOW)/insert
@@ -52,8 +52,9 @@ ECO1_TAP_BUFFER = BUFx2_ASAP7_75t_L
 ECO1_SCAN_RADIUS_UM = 30
 ECO1_CLOCK_SLEW_PS = 60
 ECO1_CLOCK_TOLERANCE_PS = 10
-ECO1_CHECK_MERGE_UM = 30
-export ECO1_TAP_SLACK_PS ECO1_TAP_BUFFER ECO1_SCAN_RADIUS_UM ECO1_CLOCK_SLEW_PS ECO1_CLOCK_TOLERANCE_PS
+ECO1_HOLD_MARGIN_PS = 15
+ECO1_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+export ECO1_TAP_SLACK_PS ECO1_TAP_BUFFER ECO1_SCAN_RADIUS_UM ECO1_CLOCK_SLEW_PS ECO1_CLOCK_TOLERANCE_PS ECO1_HOLD_MARGIN_PS ECO1_HOLD_BUFFER
 export CLOCK_WIRE_LAYER SLEW_MARGIN_PCT SETUP_MARGIN_PS CTS_BUFFER_SIZES ECO_BUFFER_PREFIX
 
 .PHONY: eco1-flow eco1-views signoff-eco1
@@ -72,12 +73,11 @@ eco1_insert_files := $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/reports/scan_chains.txt
   $(ECO1_FLOW)/rectify/synth.v flow/eco1_insert.py flow/eco1_netlist.py flow/eco1_repair.tcl flow/eco1_check.tcl \
   $(OPENROAD_COMMON)
 eco1_insert_settings := ECO1_TAP_SLACK_PS ECO1_TAP_BUFFER ECO1_SCAN_RADIUS_UM ECO1_CLOCK_SLEW_PS \
-  ECO1_CLOCK_TOLERANCE_PS CTS_BUFFER_SIZES CLOCK_WIRE_LAYER SLEW_MARGIN_PCT SETUP_MARGIN_PS SCAN_BALANCE_PCT \
+  ECO1_CLOCK_TOLERANCE_PS ECO1_HOLD_MARGIN_PS ECO1_HOLD_BUFFER HOLD_SWAP_SETUP_PS CTS_BUFFER_SIZES CLOCK_WIRE_LAYER SLEW_MARGIN_PCT SETUP_MARGIN_PS SCAN_BALANCE_PCT \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENTS VT_ORDER
-eco1_route_files := $(ECO1_INSERT)/5_eco_placed.odb flow/eco_rounds.py flow/eco_route.py flow/eco_check.tcl \
-  flow/eco_timing.tcl flow/wire_shapes.py $(OPENROAD_COMMON)
-eco1_route_settings := ECO1_CHECK_MERGE_UM ROUTE_THREADS ECO_CELL_CLEARANCE_UM ECO_CHECK_MARGIN_UM ECO_CHECK_ROUNDS \
-  DETAILED_ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+eco1_route_files := $(ECO1_INSERT)/5_eco_placed.odb $(FLOW_OUT)/6_final.odb flow/eco1_route.py flow/eco_timing.tcl \
+  flow/wire_shapes.py scripts/wire_changes.py $(OPENROAD_COMMON)
+eco1_route_settings := ROUTE_THREADS DETAILED_ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
 $(ECO1_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -110,14 +110,19 @@ $(ECO1_INSERT)/5_eco_placed.odb: $(ECO1_STAMPS)/insert.hash
 	    || { tail -30 $(ECO1_LOGS)/5_eco1_check_$$corner.log; rm -f $@; exit 1; }; \
 	done
 
-# route of the changed nets in rounds
+# Detailed route of the whole block again on the guides kept, the cells and the clock tree's
+# cells unchanged (flow/eco1_route.py, which says why the changed nets are not routed alone),
+# then extraction and timing, and the list of release 1.0's nets whose wires changed.
 $(ECO1_FLOW)/5_route.odb: $(ECO1_STAMPS)/route.hash
 	rm -f $@ $(ECO1_INSERT)/5_eco.odb
-	FLOW_OUT=$(ECO1_INSERT) ECO_CHECK_MERGE_UM=$(ECO1_CHECK_MERGE_UM) ECO_ROUTE_PYTHON="$(ROUTE_PYTHON)" ECO_ROUTE_OPENROAD="$(ROUTE_OPENROAD)" \
-	  ECO_OPENROAD="$(OPENROAD)" ECO_CHECK_SCRIPT=$(call stage_script,flow/eco_check.tcl) \
-	  ECO_TIMING_SCRIPT=$(call stage_script,flow/eco_timing.tcl) \
-	  python3 flow/eco_rounds.py > $(ECO1_LOGS)/5_eco1_route.log 2>&1 || { tail -30 $(ECO1_LOGS)/5_eco1_route.log; exit 1; }
+	FLOW_OUT=$(ECO1_INSERT) ECO1_ROUTE_ALL=1 $(ROUTE_PYTHON) flow/eco1_route.py > $(ECO1_LOGS)/5_eco1_route.log 2>&1 \
+	  || { tail -30 $(ECO1_LOGS)/5_eco1_route.log; exit 1; }
 	@test -s $(ECO1_INSERT)/5_eco.odb || { echo "5_eco1_route ended without its database"; exit 1; }
+	FLOW_OUT=$(ECO1_INSERT) $(OPENROAD) $(call stage_script,flow/eco_timing.tcl) > $(ECO1_LOGS)/5_eco1_timing.log 2>&1 \
+	  || { tail -30 $(ECO1_LOGS)/5_eco1_timing.log; exit 1; }
+	$(OPENROAD_PYTHON) scripts/wire_changes.py $(FLOW_OUT)/6_final.odb $(ECO1_INSERT)/5_eco.odb \
+	  > $(ECO1_REPORTS)/5_eco1_wire_changes.txt 2> $(ECO1_LOGS)/5_eco1_wire_changes.log \
+	  || { tail -30 $(ECO1_LOGS)/5_eco1_wire_changes.log; exit 1; }
 	@mkdir -p $(ECO1_FLOW)/reports
 	cp $(ECO1_REPORTS)/scan_chains.txt $(ECO1_FLOW)/reports/scan_chains.txt
 	cp $(ECO1_INSERT)/5_eco.odb $@

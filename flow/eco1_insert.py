@@ -201,10 +201,15 @@ rectify = Netlist(os.environ["ECO1_RECTIFY"])
 address = {0: "u_registers.access_address_q[0]_reg", 1: "u_registers.access_address_q[1]_reg",
            15: "u_registers.in_sums_reg"}
 address.update({bit: f"sums_position[{bit - 2}]_reg" for bit in range(2, 15)})
-for name in ["u_registers.decode_reg", "u_registers.access_write_q_reg"] + list(address.values()):
+# One-hot state bits of the access state machine (DECODE, SUMS), the sums' data valid and the
+# averager's busy flags, which the patched design's next state reads in states that the
+# machine never reaches (flow/eco1_rectify.sv).
+state = {"decode_n": "u_registers.decode_reg", "sums_state_n": "u_registers.access_state_q[1]_reg",
+         "sums_valid_n": "sums_valid_reg", "armed_n": "averager_armed_reg",
+         "accumulating_n": "averager_accumulating_reg", "write_n": "u_registers.access_write_q_reg"}
+for name in list(state.values()) + list(address.values()):
     record_slack(find_inst(name), "QN")
-inputs = {"decode_n": output_net(find_inst("u_registers.decode_reg")),
-          "write_n": output_net(find_inst("u_registers.access_write_q_reg"))}
+inputs = {port: output_net(find_inst(name)) for port, name in state.items()}
 inputs.update({f"address_n[{bit}]": output_net(find_inst(name)) for bit, name in address.items()})
 inputs.update({f"clipped_n[{bit}]": registers[f"averager_clipped[{bit}]_reg"].findITerm("QN").getNet()
                for bit in range(22)})

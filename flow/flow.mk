@@ -181,13 +181,28 @@ $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.hash
 	$(ROUTE_OPENROAD) $(call stage_script,flow/route_detail.tcl) > $(LOGS)/5_route.log 2>&1 || { tail -30 $(LOGS)/5_route.log; exit 1; }
 endif
 
+# The route of the ECO's buffers: in rounds with every other wire held (flow/eco_rounds.py) on
+# release 1.0, and by the router's incremental pass over all wires (flow/eco1_route.py) on a
+# database that an ECO stage has routed so (flow/eco1.mk).
+ifndef ECO_ROUTED
+define eco_route_step
+ECO_ROUTE_PYTHON="$(ROUTE_PYTHON)" ECO_ROUTE_OPENROAD="$(ROUTE_OPENROAD)" ECO_OPENROAD="$(OPENROAD)" \
+	  ECO_CHECK_SCRIPT=$(call stage_script,flow/eco_check.tcl) ECO_TIMING_SCRIPT=$(call stage_script,flow/eco_timing.tcl) \
+	  python3 flow/eco_rounds.py > $(LOGS)/5_eco_route.log 2>&1 || { tail -30 $(LOGS)/5_eco_route.log; rm -f $@; exit 1; }
+endef
+else
+eco_files += flow/eco1_route.py
+define eco_route_step
+$(ROUTE_PYTHON) flow/eco1_route.py > $(LOGS)/5_eco_route.log 2>&1 || { tail -30 $(LOGS)/5_eco_route.log; rm -f $@; exit 1; }
+	$(OPENROAD) $(call stage_script,flow/eco_timing.tcl) > $(LOGS)/5_eco_timing.log 2>&1 || { tail -30 $(LOGS)/5_eco_timing.log; rm -f $@; exit 1; }
+endef
+endif
+
 $(FLOW_OUT)/5_eco.odb: $(STAMPS)/eco.hash
 	$(OPENROAD) $(call stage_script,flow/eco.tcl) > $(LOGS)/5_eco.log 2>&1 || { tail -30 $(LOGS)/5_eco.log; exit 1; }
 	$(OPENROAD) $(call stage_script,flow/eco_apply.tcl) > $(LOGS)/5_eco_apply.log 2>&1 || { tail -30 $(LOGS)/5_eco_apply.log; exit 1; }
 	rm -f $@ $(FLOW_OUT)/reports/5_eco.txt
-	ECO_ROUTE_PYTHON="$(ROUTE_PYTHON)" ECO_ROUTE_OPENROAD="$(ROUTE_OPENROAD)" ECO_OPENROAD="$(OPENROAD)" \
-	  ECO_CHECK_SCRIPT=$(call stage_script,flow/eco_check.tcl) ECO_TIMING_SCRIPT=$(call stage_script,flow/eco_timing.tcl) \
-	  python3 flow/eco_rounds.py > $(LOGS)/5_eco_route.log 2>&1 || { tail -30 $(LOGS)/5_eco_route.log; rm -f $@; exit 1; }
+	$(eco_route_step)
 	@test -s $@ -a -s $(FLOW_OUT)/reports/5_eco.txt || { tail -30 $(LOGS)/5_eco_route.log; echo "5_eco_route ended without its database and report"; rm -f $@; exit 1; }
 
 $(FLOW_OUT)/6_final.odb: $(STAMPS)/final.hash
