@@ -40,17 +40,26 @@ sign-off's frozen check compares these with release 1.0's final database.
        Register map)
    * - Cells
      - 90,063 after fill was left out (clean-4)
-     - 394 more, none moved or removed (run eco1-1, sign-off 9)
-   * - Scan chains 10 and 11
-     - 511 and 509 flip-flops
-     - 526 and 524, each with 15 of the new registers
+     - 399 more, none moved, removed or resized (run eco1-2, sign-off 10)
+   * - Scan chains 11 and 14
+     - 509 and 505 flip-flops
+     - 524 and 520, each with 15 of the new registers
+   * - Wires
+     - as routed by release 1.0's flow
+     - the whole block routed again on release 1.0's guides (run eco1-2):
+       43,902 of the 90,866 nets of release 1.0 have other wires, so the
+       extracted parasitics, and with them the timing models, change
+       everywhere, though no pin, cell or clock tree cell moves
 
 The timing models and the port timing figures of release 1.1 will come from
-its first passing sign-off. Sign-off 9 read 49.9 mW on the workload, against
-49.8 mW for release 1.0. Its new registers hang on a clock buffer of their
+its first passing sign-off. Sign-off 10 read 49.86 mW on the workload,
+against 49.8 mW for release 1.0, and setup +4.5 ps at SS and hold +4.8 ps
+at FF inside the block. Its new registers hang on a clock buffer of their
 own on the parent net of ``count_q``'s leaves, matched to their arrival
-(run eco1-1: -3.2 ps at TT before the route, with the 171 sinks of release
-1.0 under that net moved by at most 3.9 ps).
+(run eco1-2: -1.6 ps at TT before the route, with the 171 sinks of release
+1.0 under that net moved by at most 6.0 ps), and their scan enables, in
+the version not yet routed, on a buffer of their own on the scan enable
+port's net, which then has two loads instead of one.
 
 Outline and orientation
 -----------------------

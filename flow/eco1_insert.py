@@ -258,11 +258,27 @@ new_cells.append(clock_buffer)
 touched.add(parent.getName())
 tcl(f'utl::info FLW 73 "clock: buffer on {parent.getName()}, beside leaves {" ".join(sorted(leaves))}"')
 
+# scan enable
+# The new registers' scan enables hang on a buffer of their own on the scan enable port's net,
+# which release 1.0 gives a single load: thirty more pins there took their slew past the
+# Liberty limit, and the repair after the route had to split the net with two buffers (run
+# eco1-2).
+scan_buffer = odb.dbInst.create(block, db.findMaster(os.environ["ECO1_SCAN_ENABLE_BUFFER"]),
+                                "eco1_scan_enable_buffer")
+scan_buffer.findITerm("A").connect(scan_enable)
+scan_net = new_net("eco1_scan_enable")
+scan_buffer.findITerm("Y").connect(scan_net)
+for flop in registers.values():
+    flop.findITerm("SE").disconnect()
+    flop.findITerm("SE").connect(scan_net)
+new_cells.append(scan_buffer)
+touched.add(scan_enable.getName())
+
 # placement
 # Each new cell starts at the mean of the pins that it connects to, found by repeated averaging,
 # and the legalizer then moves only the new cells, the cells of release 1.0 being locked.
 new_names = {inst.getName() for inst in new_cells}
-held_nets = {scan_enable.getName(), clock_net.getName(), parent.getName()}
+held_nets = {scan_enable.getName(), scan_net.getName(), clock_net.getName(), parent.getName()}
 
 
 def fixed_points(inst):
@@ -311,6 +327,7 @@ for _ in range(40):
 flops = [registers[name] for name in new_registers]
 middle = (sum(location[f.getName()][0] for f in flops) / len(flops), sum(location[f.getName()][1] for f in flops) / len(flops))
 location[clock_buffer.getName()] = middle
+location[scan_buffer.getName()] = middle
 for inst in new_cells:
     x, y = location[inst.getName()]
     inst.setLocation(int(x - inst.getMaster().getWidth() / 2), int(y - inst.getMaster().getHeight() / 2))
@@ -452,7 +469,8 @@ with open(f"{reports}/5_eco_buffers.txt", "w") as listing:
         listing.write(f"{inst.getName()} {inst.getMaster().getName()} {x / dbu:.3f} {y / dbu:.3f}\n")
 with open(f"{reports}/eco1_insert.txt", "w") as summary:
     summary.write(f"cells added: {len(new_cells)} ({len(registers)} registers, {len(cone)} count cells,"
-                  f" {len(rectify_cells)} response cells, 1 clock buffer {clock_master})\n")
+                  f" {len(rectify_cells)} response cells, {len(taps)} taps, 1 clock buffer {clock_master},"
+                  f" 1 scan enable buffer {scan_buffer.getMaster().getName()})\n")
     summary.write(f"cells of release 1.0 moved: {len(moved)}\n")
     summary.write(f"nets rewired and to be routed again: {len(touched)}\n")
     summary.write(f"legalization shift of new cells: mean {sum(shifts) / len(shifts):.2f} um, largest {max(shifts):.2f} um\n")

@@ -13,8 +13,11 @@ the clock tree's cells stay; only wires change. Two routes of the changed nets a
   those wires in place, left pins of untouched nets without an access point, and its third
   pass stopped on one of them (DRT-1231 at u_averager.g_bank[1].u_bank.head_data_q[68]_reg/SI)
   after 45 minutes (run eco1-2).
-Without ECO1_ROUTE_ALL, as the repair after the route runs it (flow/flow.mk), only the nets
-without wires are routed, with every other wire kept as an ordinary routed net.
+The repair after the route (flow/flow.mk) runs it so too, for its buffers: there the router's
+incremental pass stopped on DRT-1231 as well, at a scan enable pin of a net that the repair had
+not touched (run eco1-2). Without ECO1_ROUTE_ALL only the nets without wires are routed, with
+every other wire kept as an ordinary routed net. A database with no net to route is written
+unchanged.
 
 Run by make with FLOW_OUT (the folder with 5_eco_placed.odb), ROUTE_THREADS,
 DETAILED_ROUTE_ITERATIONS and the routing layers; writes 5_eco.odb, or stops on a violation
@@ -50,6 +53,10 @@ def unrouted_nets():
 
 tcl(f"set_thread_count {os.environ['ROUTE_THREADS']}")
 
+if not unrouted_nets():
+    tcl('utl::info FLW 84 "no net without wires: the database is written unchanged"')
+    design.writeDb(f"{out}/5_eco.odb")
+    sys.exit(0)
 if os.environ.get("ECO1_ROUTE_ALL"):
     destroyed = 0
     for net in block.getNets():
@@ -77,10 +84,6 @@ for access_point in block.getAccessPoints():
     odb.dbAccessPoint.destroy(access_point)
 
 to_route = unrouted_nets()
-if not to_route:
-    tcl('utl::info FLW 84 "no net without wires: the database is written unchanged"')
-    design.writeDb(f"{out}/5_eco.odb")
-    sys.exit(0)
 unguided = [name for name in to_route if not list(block.findNet(name).getGuides())]
 if unguided:
     tcl(f'utl::error FLW 80 "{len(unguided)} nets to route have no guides: {" ".join(unguided[:20])}"')

@@ -182,8 +182,8 @@ $(FLOW_OUT)/5_route.odb: $(STAMPS)/route.hash
 endif
 
 # The route of the ECO's buffers: in rounds with every other wire held (flow/eco_rounds.py) on
-# release 1.0, and by the router's incremental pass over all wires (flow/eco1_route.py) on a
-# database that an ECO stage has routed so (flow/eco1.mk).
+# release 1.0, and as a route of the whole block on the guides kept (flow/eco1_route.py, which
+# says why) on a database that an ECO stage has routed so (flow/eco1.mk).
 ifndef ECO_ROUTED
 define eco_route_step
 ECO_ROUTE_PYTHON="$(ROUTE_PYTHON)" ECO_ROUTE_OPENROAD="$(ROUTE_OPENROAD)" ECO_OPENROAD="$(OPENROAD)" \
@@ -193,7 +193,7 @@ endef
 else
 eco_files += flow/eco1_route.py
 define eco_route_step
-$(ROUTE_PYTHON) flow/eco1_route.py > $(LOGS)/5_eco_route.log 2>&1 || { tail -30 $(LOGS)/5_eco_route.log; rm -f $@; exit 1; }
+ECO1_ROUTE_ALL=1 $(ROUTE_PYTHON) flow/eco1_route.py > $(LOGS)/5_eco_route.log 2>&1 || { tail -30 $(LOGS)/5_eco_route.log; rm -f $@; exit 1; }
 	$(OPENROAD) $(call stage_script,flow/eco_timing.tcl) > $(LOGS)/5_eco_timing.log 2>&1 || { tail -30 $(LOGS)/5_eco_timing.log; rm -f $@; exit 1; }
 endef
 endif

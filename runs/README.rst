@@ -209,3 +209,12 @@ uncertainty in.
      - 0
      - release 1.0 as clean-4, SIGNOFF PASS (29 checks); ECO: router clean in each round, rule check 537 markers on rerouted nets after round 2, not converged; signoff-9 at eja_eco1: SIGNOFF FAIL (routing, drc, slack -4.5 ps hold, equiv, rtl, frozen listing, record)
      - release 1.0 as clean-4
+   * - `eco1-2 <eco1-2.rst>`_, `signoff-10 <signoff-10.rst>`_
+     - 9c88f82 on release 1.0's final database (equal byte for byte to one built from an empty folder at d654185)
+     - the ECO stage by make through its route of the whole block; its repair after the route stopped on DRT-1231; finish and GDS by make on the routed database without that repair
+     - ECO before its route: +11.3 on the placement estimate; routed: +4.5 at SS (stage and signoff-10)
+     - 0
+     - +4.8 at FF (stage and signoff-10)
+     - 0
+     - router: 0 after 7 passes on 91,265 nets; signoff-10 at eja_eco1: SIGNOFF FAIL, 28 passed, electrical failed (30 scan enable pins over the slew limit)
+     - 12,630 (cells), 58%

@@ -38,20 +38,33 @@ SIGNOFF PASS (29 checks, the record check comparing every figure with
 `runs/signoff.csv`). Releases are named by commit. An earlier version of this
 file named a tag for release 1.0 that was never part of the repository.
 
-Release 1.1 is not signed off. It adds the read-only register `TE_CLIPPED`
-at 0x0014 (the number of symbols of the last accumulation whose timing error
-is clipped at +127 or -128) and reads `ID` as 0x454A4102. On the workload's
-channel about 21% of the symbols report a clipped timing error, and their
-sums in the averager read short, so software needs that count when it sets
-`TE_WEIGHT` and the CTLE entry (EJA specification, sections Timing error in
-1/256 UI and Averager). The change is an ECO on release 1.0's routed
-database: the patches in `eco/` change a copy of the locked RTL and bench,
-and the ECO stage (`flow/eco1.mk`) inserts the resynthesized logic into 1.0's
-final database without moving any of its cells. Its function checks pass
-(bench, mutants, coverage, four-state RTL, in `make test`). The layout of
-run eco1-1 (`runs/eco1-1.rst`) is the first full pass of the ECO stage, and
-its open classes are listed under Open items. Its layout picture, with the
-394 new cells in green, is `runs/routed-eco1-1.png`.
+Release 1.1 is not signed off; release 1.0 stays the signed-off release. 1.1
+adds the read-only register `TE_CLIPPED` at 0x0014 (the number of symbols of
+the last accumulation whose timing error is clipped at +127 or -128) and
+reads `ID` as 0x454A4102. On the workload's channel about 21% of the symbols
+report a clipped timing error, and their sums in the averager read short, so
+software needs that count when it sets `TE_WEIGHT` and the CTLE entry (EJA
+specification, sections Timing error in 1/256 UI and Averager). The change
+is an ECO on release 1.0's routed database: the patches in `eco/` change a
+copy of the locked RTL and bench, and the ECO stage (`flow/eco1.mk`) inserts
+the resynthesized logic into 1.0's final database without moving any of its
+cells. Its function checks pass (bench, mutants, coverage, four-state RTL,
+in `make test`).
+
+Its latest layout, run eco1-2 (`runs/eco1-2.rst`, ECO files of commit
+9c88f82), was judged by the sign-off command in signoff-10
+(`runs/signoff-10.rst`): SIGNOFF FAIL
+at `eja_eco1` with 28 checks passed and only electrical failed, on the 30 new
+registers' scan enable pins (482 ps against the 320 ps slew limit). Routing,
+DRC, timing in both modes at SS, TT and FF, equivalence with the
+resynthesized netlist and with the patched RTL, the frozen ports, pins,
+outline, placement and clock tree of release 1.0, and the ECO's goals pass
+there. That layout was finished without the flow's repair after the route,
+whose route stopped on a router error, so it is not the flow's own result.
+The insertion now buffers those scan enables itself; that version has not
+yet been routed and signed off, and 1.1 has no clean run and no release run
+(Open items). Its layout picture, with the 399 new cells in green, is
+`runs/routed-eco1-2.png`.
 
 The RTL is frozen (commit 213cd4d) and the outline is fixed from 54%
 starting utilization. The die area (42,966 um2) is one of the locked limits
@@ -88,25 +101,28 @@ records are in `runs/`.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared; release run: SIGNOFF PASS, 29 checks | signoff-6 (clean-4), e5905a6; signoff-7, e5905a6 |
 
 Release 1.1 (ECO 1) is not signed off. Its figures below come from run
-eco1-1 (`runs/eco1-1.rst`) and its sign-off signoff-9 (`runs/signoff-9.rst`),
-made with the ECO files of commit f3d241f.
+eco1-2 (`runs/eco1-2.rst`) and its sign-off signoff-10
+(`runs/signoff-10.rst`), made with the ECO files of commit 9c88f82 on a
+final design finished without the repair after the route, unless a row
+names run eco1-1 and signoff-9 (ECO files of commit f3d241f).
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Bench runs against the 1.1 model | all pass | 14 of 14 items | signoff-9, f3d241f |
-| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-9, f3d241f |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (329 of 330) | signoff-9, f3d241f |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the survivors lie in logic of release 1.0 that the ECO does not touch | signoff-9, f3d241f |
-| Four-state simulation and scan shift | pass, each after a run that must fail | pass on the 1.1 RTL and final netlist; 16 of 16 chains (505 to 526 flops, and 97) | eco1-1, `make own-checks-eco1`, f3d241f |
-| Cells added, cells of 1.0 moved | at most 800, none | 394 added, 0 moved, 0 removed, 2 resized; 1,790 nets rerouted | signoff-9, f3d241f |
-| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the ECO's cells | unchanged | signoff-9, f3d241f |
-| Clock of the new registers before the route, TT | within 10 ps of `count_q`, slew at most 60 ps | -3.2 ps, 30.6 ps; the 171 sinks of 1.0 under the same parent net moved by at most 3.9 ps | eco1-1, f3d241f |
-| Setup at 1.0 GHz, SS, extracted | no negative slack | +5.5 ps | signoff-9, f3d241f |
-| Hold, FF, extracted, both modes | no negative slack | -4.5 ps at one endpoint (`response_data[0]_reg`) | signoff-9, f3d241f |
-| Equivalence with the resynthesized netlist, RTL match | pass | fail: 23 response registers (equiv), 32 registers (rtl) | signoff-9, f3d241f |
-| Routing and DRC | no violation | fail: 360 corner-spacing markers on M2 and M3 and 23 others, the same wires in the deck | signoff-9, f3d241f |
-| Static IR drop, power | at most 2% per rail; reported | pass; 49.9 mW (release 1.0: 49.8 mW) | signoff-9, f3d241f |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; equiv, rtl, frozen (an except entry that matched nothing, since removed), routing, drc, slack and record failed | signoff-9, f3d241f |
+| Bench runs against the 1.1 model | all pass | 14 of 14 items | signoff-10, 9c88f82 |
+| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-10, 9c88f82 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (329 of 330) | signoff-10, 9c88f82 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (1 proved equivalent by the tool), 18 of 20; the four survivors lie in release 1.0's window and averager banks | signoff-10, 9c88f82 |
+| Four-state simulation and scan shift | pass, each after a run that must fail | pass on the 1.1 RTL and final netlist; 16 of 16 chains (505 to 524 flops, and 97) | eco1-2, `make own-checks` with `CHECK_LEVEL=eja_eco1`, 9c88f82 |
+| Cells added, cells of 1.0 moved | at most 800, none | 399 added, 0 moved, removed or resized; 45,099 nets rerouted | signoff-10, 9c88f82 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the ECO's cells | unchanged | signoff-10, 9c88f82 |
+| Clock of the new registers before the route, TT | within 10 ps of `count_q`, slew at most 60 ps | -1.6 ps, 31.3 ps; the 171 sinks of 1.0 under the same parent net moved by at most 6.0 ps | eco1-2, 9c88f82 |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | +4.5 ps (`sums_position[1]_reg` to `response_data[15]_reg` through one new gate) | signoff-10, 9c88f82 |
+| Hold, FF, extracted, both modes | no negative slack | +4.8 ps | signoff-10, 9c88f82 |
+| Slew and capacitance | Liberty's 320 ps and 23.04 fF | fail: 30 scan enable pins of the new registers at up to 482 ps (SS); capacitance passes | signoff-10, 9c88f82 |
+| Equivalence with the resynthesized netlist, RTL match | pass | pass | signoff-10, 9c88f82 |
+| Routing and DRC | no violation | pass: router 0 after 7 passes, 0 rule violations, shorts or opens; deck clean | signoff-10, 9c88f82 |
+| Static IR drop, power | at most 2% per rail; reported | pass; 49.86 mW (release 1.0: 49.8 mW) | signoff-10, 9c88f82 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, electrical failed | signoff-10, 9c88f82 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 first estimate of about 50,000. Six lanes would be nearer that estimate but
@@ -117,32 +133,32 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 Release 1.1:
 
-- The ECO's route in rounds does not converge on this ECO. Its first pass
-  reroutes every net with a pin within 0.1 um of a new cell, 1,575 nets,
-  with all other wires held, and the router does not check corner spacing
-  against held wires. The rule check after the second round still names 537
-  markers on rerouted nets (run eco1-1). The next attempt must release far
-  fewer nets around the new cells, or route the ECO's nets together with
-  their neighbours' wires unheld.
-- Hold misses that the ECO stage's repair after the route cannot mend, since
-  it only buffers in front of an endpoint and the response registers' D
-  inputs have under 10 ps of setup slack: `averager_clipped[0]_reg` reaches
-  `response_data[0]_reg` through one gate while its clock arrives about 55 ps
-  before that register's at FF (-5.6 ps, run eco1-1). The repair of the new
-  logic before the route needs a hold pass on the new nets alone. A trial of
-  `repair_timing -hold` there stopped on RSZ-3009 at a new register whose
-  scan output also feeds a cell of release 1.0.
+- Scan enable slew: run eco1-2 hung the 30 new registers' scan enables
+  directly on the scan enable port's net (482 ps at SS against 320). The
+  insertion now gives them a buffer of their own (143 ps on the placement
+  estimate); that version is not yet routed and signed off.
+- The repair after the route: the router's incremental pass, with every
+  other wire kept, stopped on DRT-1231 at pins of nets that nothing had
+  touched, once in the ECO's own route (after 45 minutes) and once in the
+  repair's route of five nets (after 3 minutes). A probe of the pin access
+  alone found every cell pin with an access point, so the cause lies in the
+  router's pass and is not known. The ECO stage therefore routes the whole
+  block again on the guides kept, which changed the wires of 43,902 of
+  release 1.0's 90,866 nets (cells and clock tree unchanged), and the repair
+  after the route now does the same when it adds cells, about 55 minutes
+  each. The issue's plan of routing only the changed nets is not met.
+- Mutants: signoff-10's four survivors (the window's `below_newest`
+  compare and `new_valid_next`, bank 1's `head_from_push` constant and bank
+  3's push condition) lie in release 1.0's logic, which the ECO does not
+  touch. They are other draws of the kinds that `make mutant-proof` proves
+  for release 1.0, but neither a proof nor a test of these four exists yet.
+- Release 1.1 has no clean run, no sign-off of the flow's own final
+  design, and no release run, and `runs/signoff.csv` has no figures of it
+  (`signoff/pending`).
 - The bench checks that `TE_CLIPPED` is final as soon as `STATUS.DONE` reads
   1 only through APB reads, which come about 50 core cycles apart, so it
   would miss a count that is late by one or two cycles. A count made late by
   64 cycles on purpose is caught only by the `record_end` run.
-- Its sign-off, signoff-9, also fails equiv (23 response registers differ
-  from the resynthesized netlist) and rtl (32 registers differ from the
-  patched RTL, among them release 1.0's resampler registers, which the ECO
-  does not touch). Neither cause is shown yet. `signoff/pending` lists every
-  open class of `eja_eco1` with its figure.
-- Release 1.1 has no clean run and no release run yet, and
-  `runs/signoff.csv` has no figures of it.
 
 Release 1.0:
 
