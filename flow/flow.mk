@@ -191,10 +191,15 @@ ECO_ROUTE_PYTHON="$(ROUTE_PYTHON)" ECO_ROUTE_OPENROAD="$(ROUTE_OPENROAD)" ECO_OP
 	  python3 flow/eco_rounds.py > $(LOGS)/5_eco_route.log 2>&1 || { tail -30 $(LOGS)/5_eco_route.log; rm -f $@; exit 1; }
 endef
 else
-eco_files += flow/eco1_route.py
+# The whole-block route can leave setup a few ps short, which flavour swaps mend without a
+# route (flow/eco1_swaps.tcl); timing is then extracted again.
+eco_files += flow/eco1_route.py flow/eco1_swaps.tcl
+eco_settings += ECO1_SWAP_SETUP_PS
 define eco_route_step
 ECO1_ROUTE_ALL=1 $(ROUTE_PYTHON) flow/eco1_route.py > $(LOGS)/5_eco_route.log 2>&1 || { tail -30 $(LOGS)/5_eco_route.log; rm -f $@; exit 1; }
 	$(OPENROAD) $(call stage_script,flow/eco_timing.tcl) > $(LOGS)/5_eco_timing.log 2>&1 || { tail -30 $(LOGS)/5_eco_timing.log; rm -f $@; exit 1; }
+	$(OPENROAD) $(call stage_script,flow/eco1_swaps.tcl) > $(LOGS)/5_eco1_swaps.log 2>&1 || { tail -30 $(LOGS)/5_eco1_swaps.log; rm -f $@; exit 1; }
+	$(OPENROAD) $(call stage_script,flow/eco_timing.tcl) > $(LOGS)/5_eco_timing_swapped.log 2>&1 || { tail -30 $(LOGS)/5_eco_timing_swapped.log; rm -f $@; exit 1; }
 endef
 endif
 
