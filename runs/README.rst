@@ -218,3 +218,12 @@ uncertainty in.
      - 0
      - router: 0 after 7 passes on 91,265 nets; signoff-10 at eja_eco1: SIGNOFF FAIL, 28 passed, electrical failed (30 scan enable pins over the slew limit)
      - 12,630 (cells), 58%
+   * - `eco1-3 <eco1-3.rst>`_, `signoff-11 <signoff-11.rst>`_
+     - 6607f93, clean checkout; release 1.0's stages from an empty-folder build at d654185, taken by their stamps
+     - ``make signoff``: release 1.0 signed off; the ECO stage with both routes of the whole block, finish and GDS; its sign-off stopped after the slack check failed
+     - ECO route: +2.7; after the repair's second route: -4.5 at SS (stage and sign-off, -4.513)
+     - -8.9
+     - +5.6 at FF
+     - 0
+     - router: 0 after 7 passes, both routes; signoff-11 at eja: SIGNOFF PASS, 28 passed; at eja_eco1: slack failed, 24 other checks passed before the stop
+     - 23,928 (cells, taps and macros), 58%
