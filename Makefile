@@ -99,15 +99,17 @@ function-checks-eco1: $(ECO1_DESIGN)
 
 # Whole sign-off of both releases: every flow stage from this checkout to GDS, the sign-off
 # command in both modes, and beside it the hand-off views, the integration figures and the
-# project's own checks. Release 1.0 is signed off while the ECO stage builds 1.1 on its final
-# database, then 1.1 is signed off. It fails if any fails. The two sign-off runs follow each
-# other, since --record rewrites one runs/signoff.csv.
+# project's own checks. Release 1.0 is signed off, then the ECO stage builds 1.1 on its final
+# database, and 1.1 is signed off. It fails if any fails. The steps follow each other: the
+# ECO's route of the whole block peaks at 33 GB, and beside a sign-off run on a 48 GB machine it
+# was killed for lack of memory (run eco1-4); the sign-off runs also share runs/signoff.csv.
 # SIGNOFF_ARGS adds options such as --record; SIGNOFF_OUT is the command's folder for 1.0.
 SIGNOFF_OUT ?= build/signoff/eja
 SIGNOFF_ARGS ?=
 .PHONY: signoff-eja
 signoff:
-	$(MAKE) -j2 signoff-eja eco1-flow
+	$(MAKE) signoff-eja
+	$(MAKE) eco1-flow
 	$(MAKE) signoff-eco1
 
 signoff-eja: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb

@@ -374,12 +374,17 @@ def case_patterns(release):
 
 
 def case_short_pattern(release):
-    case = Case("short_pattern", [
-        "Full rate without stalls: N = 33 with R = 256 at +200 ppm, then N = 127 with R = 64 at -200 ppm.",
-    ], release)
+    runs = [(33, 256, 200), (127, 64, -200)]
+    description = ["Full rate without stalls: N = 33 with R = 256 at +200 ppm, then N = 127 with R = 64 at -200 ppm."]
+    if release != "1.0":
+        # Six words put the last word and word 1 in macro 1, two groups apart. From the third repetition on,
+        # word 1 is queued in the cycle in which the sum of the last word is written.
+        runs.append((46, 200, 100))
+        description.append("Then N = 46 with R = 200 at +100 ppm, whose last word and word 1 share macro 1.")
+    case = Case("short_pattern", description, release)
     case.stall(False)
     base = prbs13q(127)
-    for number, (length, repeats, ppm) in enumerate(((33, 256, 200), (127, 64, -200))):
+    for number, (length, repeats, ppm) in enumerate(runs):
         count = length * repeats
         symbols = [base[k % length] for k in range(count + 64)]
         case.settings(nominal_settings(freq_init=freq_for(ppm)))

@@ -557,13 +557,24 @@ def test_symbols_past_the_last_wrap_are_not_counted(length, repeats):
     assert clipped_in(beyond) > 0
 
 
-def test_release_1_1_changes_only_the_register_map_and_two_weight_tables():
-    same = ("workload", "lms", "patterns", "short_pattern", "rounding")
+def data_lines(path):
+    with open(path) as handle:
+        return [line for line in handle.read().splitlines() if not line.startswith("//")]
+
+
+def test_release_1_1_changes_only_the_register_map_two_weight_tables_and_one_record():
+    same = ("workload", "lms", "patterns", "rounding")
     for name in CASES:
         for file_name in ("input.hex", "output.hex"):
             old = os.path.join(rc.case_path(name), file_name)
             new = os.path.join(rc.case_path(name, "1.1"), file_name)
-            assert filecmp.cmp(old, new, shallow=False) == (name in same or file_name == "input.hex")
+            if name == "short_pattern":
+                # release 1.1 appends the record of N = 46
+                old_lines = data_lines(old)
+                new_lines = data_lines(new)
+                assert len(new_lines) > len(old_lines) and new_lines[:len(old_lines)] == old_lines
+            else:
+                assert filecmp.cmp(old, new, shallow=False) == (name in same or file_name == "input.hex")
 
 
 # Latency
