@@ -43,8 +43,9 @@ coverage: mutants
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_CORES)
 
 # Proofs that the surviving mutants change no reachable state, each after two runs that must
-# fail. Window: without the top's advance rule, and the reachability of the mutants' states.
-# Averager: the same check on bank 0, and the reachability of bank 3's read cycle.
+# fail. Window: below_newest without the top's advance rule, the drain-end expression stuck at 0
+# instead of 1, and the reachability of each mutant's state. Averager: the same check on bank 0,
+# and the reachability of bank 3's read cycle.
 mutant-proof:
 	$(PYTHON) scripts/window_mutant_proof.py --expect-fail rtl build/formal/window
 	$(PYTHON) scripts/window_mutant_proof.py --reach rtl build/formal/window

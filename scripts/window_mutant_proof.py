@@ -9,9 +9,10 @@ import sys
 import formal_unit
 
 # Each clock gate of the window becomes the enable of its registers, test enable included, and
-# abc pdr proves that neither mutated expression ever decides a register. The top drives
-# advance as window_ready & out_room, which the copy assumes. Two runs must fail first: one
-# without that assumption (--expect-fail), and one that asserts the mutants' states unreachable
+# abc pdr proves that neither mutated expression ever gives a register another next value. The
+# top drives advance as window_ready & out_room, which the copy assumes. Each mutant gets two
+# runs that must fail on its own assertion first: one that shows the check can fail
+# (--expect-fail), and one that asserts the state in which the mutant could act unreachable
 # (--reach), so that the proof cannot hold for want of a reachable state.
 
 ASSUMPTIONS = """\
@@ -25,55 +26,88 @@ ADVANCE_ASSUMPTION = """\
   always_comb assume (!advance || window_ready_q);
 """
 
-ASSERTIONS = """\
-  always_comb if (started && !reset) begin
-    // below_newest[1] with bit 5 of candidate[1] inverted decides window_ready_q only when a
-    // group steps with carry 0 (step_index 1) and no other term of window_ready_next is set.
-    below_newest_bit5: assert (!(step_index == 2'd1 && !draining_next && !last_mid_next && fits_next
-                                 && !new_valid_next
-                                 && ((candidate[1] < 6'd16) != ((candidate[1] ^ 6'd32) < 6'd16))));
-    // 'new_valid_q & last_mid_q' is read only when ready_q is low and the drain ends.
-    drain_end_keeps_newest: assert (!(!ready_q && drain_end && !(new_valid_q && last_mid_q)));
+# Each mutant's next value is registered beside the RTL's register and compared with it. The
+# mutant is the RTL expression with the drawn change, so the proof needs no argument of when
+# the change can matter.
+BELOW_NEWEST = """\
+  logic below_newest_mutant;
+  logic window_ready_mutant_q;
+
+  assign below_newest_mutant = (step_index == 2'd1) ? ((candidate[1] ^ 6'd32) < 6'(NEWEST_FROM))
+                                                    : below_newest_next;
+
+  always_ff @(posedge clk) begin
+    window_ready_mutant_q <= !reset && !drain_end && (draining_next | last_mid_next
+                                                      | (fits_next & (new_valid_next | below_newest_mutant)));
   end
+
+  always_comb if (started) below_newest_bit5: assert (window_ready_q == window_ready_mutant_q);
 """
 
+# 'new_valid_q & last_mid_q' stuck at STUCK
+DRAIN_END = """\
+  logic new_valid_mutant_q;
 
-# The conditions under which each mutant could act, without the mutated difference. Both must
-# be reachable under the same assumptions (the proof of these fails), or the proof above would
-# hold for want of a reachable state.
-REACH = """\
+  always_ff @(posedge clk) begin
+    new_valid_mutant_q <= !reset && (ready_q ? s_axis_tvalid : (drain_end ? STUCK : new_valid_q));
+  end
+
+  always_comb if (started) drain_end_keeps_newest: assert (new_valid_q == new_valid_mutant_q);
+"""
+
+# The states in which each mutant could act, without the mutated difference
+BELOW_NEWEST_REACH = """\
   always_comb if (started && !reset) begin
     below_newest_reached: assert (!(step_index == 2'd1 && !draining_next && !last_mid_next
                                     && fits_next && !new_valid_next));
+  end
+"""
+
+DRAIN_END_REACH = """\
+  always_comb if (started && !reset) begin
     drain_end_reached: assert (!(!ready_q && drain_end));
   end
 """
 
 
-def formal_copy(source: str, assume_advance: bool, assertions: str) -> str:
+def formal_copy(source: str, assume_advance: bool, properties: str) -> str:
     """The window with each gated clock turned into its registers' enable, and the properties."""
-    block = ASSUMPTIONS + (ADVANCE_ASSUMPTION if assume_advance else "") + assertions
+    block = ASSUMPTIONS + (ADVANCE_ASSUMPTION if assume_advance else "") + properties
     return formal_unit.with_properties(formal_unit.ungated(source, "window"), block, "window")
+
+
+def runs(mode: str | None) -> list:
+    """Name, advance assumption, properties and the assertion that must fail, of each run."""
+    # The drain-end mutant holds even without the advance rule, so its check is shown to fail
+    # on the same expression stuck at 0, which drops a beat that starts the next record.
+    if mode == "--expect-fail":
+        return [("window_free", False, BELOW_NEWEST, "below_newest_bit5"),
+                ("window_drain_end_zero", True, DRAIN_END.replace("STUCK", "1'b0"), "drain_end_keeps_newest")]
+    if mode == "--reach":
+        return [("window_reach_below_newest", True, BELOW_NEWEST_REACH, "below_newest_reached"),
+                ("window_reach_drain_end", True, DRAIN_END_REACH, "drain_end_reached")]
+    return [("window", True, BELOW_NEWEST + DRAIN_END.replace("STUCK", "1'b1"), None)]
 
 
 def main() -> int:
     args = sys.argv[1:]
-    modes = {"--expect-fail": ("window_free", False, ASSERTIONS),
-             "--reach": ("window_reach", True, REACH)}
+    modes = ("--expect-fail", "--reach")
     chosen = [a for a in args if a in modes]
     args = [a for a in args if a not in modes]
     if len(args) != 2 or len(chosen) > 1:
         sys.exit(__doc__)
-    expect_fail = bool(chosen)
-    name, assume_advance, assertions = modes[chosen[0]] if chosen else ("window", True, ASSERTIONS)
     rtl, out = pathlib.Path(args[0]).resolve(), pathlib.Path(args[1]).resolve()
     out.mkdir(parents=True, exist_ok=True)
-
-    (out / f"{name}.sv").write_text(formal_copy((rtl / "eja_window.sv").read_text(),
-                                                assume_advance, assertions))
     (out / "clock_gate_stub.sv").write_text(formal_unit.CLOCK_GATE_STUB)
-    files = [rtl / "eja_pkg.sv", out / "clock_gate_stub.sv", out / f"{name}.sv"]
-    return formal_unit.run_sby(out, name, "eja_window", files, "abc pdr", None, expect_fail)
+    source = (rtl / "eja_window.sv").read_text()
+
+    status = 0
+    for name, assume_advance, properties, failing in runs(chosen[0] if chosen else None):
+        (out / f"{name}.sv").write_text(formal_copy(source, assume_advance, properties))
+        files = [rtl / "eja_pkg.sv", out / "clock_gate_stub.sv", out / f"{name}.sv"]
+        status |= formal_unit.run_sby(out, name, "eja_window", files, "abc pdr", None, failing is not None,
+                                      failing)
+    return status
 
 
 if __name__ == "__main__":
