@@ -21,7 +21,8 @@ TEST_FUNCTION_CORES = $(shell cores=$$(nproc); echo $$(( cores / 3 > 2 ? cores /
 test:
 	$(MAKE) -j FLOW_CPUS=$(TEST_CPUS) FUNCTION_CORES=$(TEST_FUNCTION_CORES) model-test test-function test-flow
 
-test-function: function-checks function-checks-eco1 four-state-rtl four-state-rtl-eco1 mutant-proof
+test-function: function-checks function-checks-eco1 four-state-rtl four-state-rtl-eco1 mutant-proof \
+  eco1-clipped-proof
 
 test-flow: ci-flow early-ci
 

@@ -10,7 +10,7 @@ ECO1_DESIGN := $(ECO1_SRC)/design.json
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO1_CONFIG := signoff/eja_eco1.toml
 
-.PHONY: eco1-src eco1-bench eco1-mutants eco1-coverage
+.PHONY: eco1-src eco1-bench eco1-mutants eco1-coverage eco1-clipped-proof
 
 eco1-src: $(ECO1_DESIGN)
 
@@ -31,6 +31,14 @@ eco1-mutants: eco1-bench
 
 eco1-coverage: eco1-mutants
 	signoff run $(ECO1_CONFIG) --only coverage --out build/signoff/eco1_coverage -j $(SIGNOFF_CORES)
+
+# Proof that TE_CLIPPED and AVG_COUNT hold in every cycle in which the averager's done is 1,
+# after a run that must fail on a clipped count one cycle late and a run that reaches done with
+# a clipped count above 0
+eco1-clipped-proof: $(ECO1_DESIGN)
+	$(PYTHON) scripts/clipped_final_proof.py --expect-fail $(ECO1_SRC)/rtl build/formal/clipped
+	$(PYTHON) scripts/clipped_final_proof.py --reach $(ECO1_SRC)/rtl build/formal/clipped
+	$(PYTHON) scripts/clipped_final_proof.py $(ECO1_SRC)/rtl build/formal/clipped
 
 # ECO stage
 # The patched design is synthesized by the flow's own script into ECO1_FLOW. The count and the

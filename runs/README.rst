@@ -227,3 +227,12 @@ uncertainty in.
      - 0
      - router: 0 after 7 passes, both routes; signoff-11 at eja: SIGNOFF PASS, 28 passed; at eja_eco1: slack failed, 24 other checks passed before the stop
      - 23,928 (cells, taps and macros), 58%
+   * - `eco1-4 <eco1-4.rst>`_
+     - 74035cc, clean checkout, empty build folder; the ECO's sign-off at f78a378
+     - ``make signoff`` (its ECO route killed for lack of memory beside release 1.0's sign-off), then ``make eco1-flow`` and ``make signoff-eco1`` alone; release run stopped by the machine's stop; build folder and reports lost
+     - after the second route -4.5, after two swaps +4.0 at SS (sign-off 0.004045 ns)
+     - not taken down
+     - +5.6 at FF (sign-off 0.005601 ns)
+     - 0
+     - router: 0 violations after the second route; sign-off at eja: SIGNOFF PASS, 28 passed; at eja_eco1: SIGNOFF PASS
+     - 12,630 (cells)

@@ -20,15 +20,6 @@ import formal_unit
 PROOF_DEPTH = 6
 FAILING_DEPTH = 24
 
-# The registers refuse a pattern length below 32 and an arm while armed or accumulating.
-ASSUMPTIONS = """\
-  logic started = 1'b0;
-  always_ff @(posedge clk) started <= 1'b1;
-  always_comb if (!started) assume (reset);
-  always_comb assume (pattern_length >= 13'd32);
-  always_comb assume (!arm || (!armed_q && !accumulating_q));
-"""
-
 INVARIANTS = """\
   logic [13:0] length;
   assign length = 14'(wrap_threshold_q) + 14'd8;
@@ -62,15 +53,6 @@ REACH = """\
   end
 """
 
-# The macro's read data is left free, since only the queue's control is checked.
-SRAM_STUB = """\
-module eja_sram (input logic clk, input logic enable, input logic write, input logic [7:0] address,
-                 input logic [255:0] write_data, output logic [255:0] read_data);
-  (* anyseq *) logic [255:0] free_data;
-  assign read_data = free_data;
-endmodule
-"""
-
 
 def main() -> int:
     args = sys.argv[1:]
@@ -83,20 +65,10 @@ def main() -> int:
     expect_fail = bool(chosen)
     name, bank, check, failing = modes[chosen[0]] if chosen else ("averager", 3, HEAD_LOAD, None)
     rtl, out = pathlib.Path(args[0]).resolve(), pathlib.Path(args[1]).resolve()
-    out.mkdir(parents=True, exist_ok=True)
-
-    properties = (ASSUMPTIONS + INVARIANTS + check).replace("BANK", str(bank))
-    averager = formal_unit.ungated((rtl / "eja_averager.sv").read_text(), "averager")
-    (out / f"{name}.sv").write_text(formal_unit.with_properties(averager, properties, "averager"))
-    (out / "averager_bank.sv").write_text(formal_unit.ungated((rtl / "eja_averager_bank.sv").read_text(),
-                                                              "averager bank"))
-    (out / "clock_gate_stub.sv").write_text(formal_unit.CLOCK_GATE_STUB)
-    (out / "sram_stub.sv").write_text(SRAM_STUB)
-
-    files = [rtl / "eja_pkg.sv", out / "clock_gate_stub.sv", out / "sram_stub.sv", out / "averager_bank.sv",
-             out / f"{name}.sv"]
+    properties = (INVARIANTS + check).replace("BANK", str(bank))
     depth = FAILING_DEPTH if expect_fail else PROOF_DEPTH
-    return formal_unit.run_sby(out, name, "eja_averager", files, "smtbmc yices", depth, expect_fail, failing)
+    return formal_unit.run_averager(rtl, out, name, (rtl / "eja_averager.sv").read_text(), properties, depth,
+                                    expect_fail, failing)
 
 
 if __name__ == "__main__":

@@ -101,3 +101,36 @@ dffunmap
         if failed != [failing]:
             return 1
     return 0
+
+
+# The registers refuse a pattern length below 32 and an arm while armed or accumulating.
+AVERAGER_ASSUMPTIONS = """\
+  logic started = 1'b0;
+  always_ff @(posedge clk) started <= 1'b1;
+  always_comb if (!started) assume (reset);
+  always_comb assume (pattern_length >= 13'd32);
+  always_comb assume (!arm || (!armed_q && !accumulating_q));
+"""
+
+# The macro's read data is left free, since the averager proofs check only its control.
+FREE_SRAM_STUB = """\
+module eja_sram (input logic clk, input logic enable, input logic write, input logic [7:0] address,
+                 input logic [255:0] write_data, output logic [255:0] read_data);
+  (* anyseq *) logic [255:0] free_data;
+  assign read_data = free_data;
+endmodule
+"""
+
+
+def run_averager(rtl: pathlib.Path, out: pathlib.Path, name: str, averager_source: str, properties: str,
+                 depth: int, expect_fail: bool, failing: str | None) -> int:
+    """One proof on a copy of the averager and its banks, clock gates as enables and macros free."""
+    out.mkdir(parents=True, exist_ok=True)
+    averager = ungated(averager_source, "averager")
+    (out / f"{name}.sv").write_text(with_properties(averager, AVERAGER_ASSUMPTIONS + properties, "averager"))
+    (out / "averager_bank.sv").write_text(ungated((rtl / "eja_averager_bank.sv").read_text(), "averager bank"))
+    (out / "clock_gate_stub.sv").write_text(CLOCK_GATE_STUB)
+    (out / "sram_stub.sv").write_text(FREE_SRAM_STUB)
+    files = [rtl / "eja_pkg.sv", out / "clock_gate_stub.sv", out / "sram_stub.sv", out / "averager_bank.sv",
+             out / f"{name}.sv"]
+    return run_sby(out, name, "eja_averager", files, "smtbmc yices", depth, expect_fail, failing)

@@ -51,20 +51,16 @@ the resynthesized logic into 1.0's final database without moving any of its
 cells. Its function checks pass (bench, mutants, coverage, four-state RTL,
 in `make test`).
 
-Its latest layout, run eco1-2 (`runs/eco1-2.rst`, ECO files of commit
-9c88f82), was judged by the sign-off command in signoff-10
-(`runs/signoff-10.rst`): SIGNOFF FAIL
-at `eja_eco1` with 28 checks passed and only electrical failed, on the 30 new
-registers' scan enable pins (482 ps against the 320 ps slew limit). Routing,
-DRC, timing in both modes at SS, TT and FF, equivalence with the
-resynthesized netlist and with the patched RTL, the frozen ports, pins,
-outline, placement and clock tree of release 1.0, and the ECO's goals pass
-there. That layout was finished without the flow's repair after the route,
-whose route stopped on a router error, so it is not the flow's own result.
-The insertion now buffers those scan enables itself; that version has not
-yet been routed and signed off, and 1.1 has no clean run and no release run
-(Open items). Its layout picture, with the 399 new cells in green, is
-`runs/routed-eco1-2.png`.
+Run eco1-3 (`runs/eco1-3.rst`, commit 6607f93) was the first clean `make
+signoff` of both releases: release 1.0 passed again (signoff-11), and
+release 1.1's sign-off failed only on setup (-4.5 ps), on a path of release
+1.0's sums read mux that the second route of the whole block had slowed.
+The ECO stage now ends with flavour swaps on that route (commit 74035cc).
+Run eco1-4 (`runs/eco1-4.rst`) at that commit ended SIGNOFF PASS at
+`eja_eco1` (setup +4.0 ps, hold +5.6 ps), but its build folder and reports
+were lost with a stop of the machine before they were copied, and its
+release run has no verdict, so it does not sign off release 1.1. Its layout
+picture, with the new cells in green, is `runs/routed-eco1-4.png`.
 
 The RTL is frozen (commit 213cd4d) and the outline is fixed from 54%
 starting utilization. The die area (42,966 um2) is one of the locked limits
@@ -135,8 +131,8 @@ Release 1.1:
 
 - Scan enable slew: run eco1-2 hung the 30 new registers' scan enables
   directly on the scan enable port's net (482 ps at SS against 320). The
-  insertion now gives them a buffer of their own (143 ps on the placement
-  estimate); that version is not yet routed and signed off.
+  insertion now gives them a buffer of their own, and the electrical check
+  passed in run eco1-3's sign-off at `eja_eco1`. Closed.
 - The repair after the route: the router's incremental pass, with every
   other wire kept, stopped on DRT-1231 at pins of nets that nothing had
   touched, once in the ECO's own route (after 45 minutes) and once in the
@@ -146,19 +142,33 @@ Release 1.1:
   block again on the guides kept, which changed the wires of 43,902 of
   release 1.0's 90,866 nets (cells and clock tree unchanged), and the repair
   after the route now does the same when it adds cells, about 55 minutes
-  each. The issue's plan of routing only the changed nets is not met.
-- Mutants: signoff-10's four survivors (the window's `below_newest`
-  compare and `new_valid_next`, bank 1's `head_from_push` constant and bank
-  3's push condition) lie in release 1.0's logic, which the ECO does not
-  touch. They are other draws of the kinds that `make mutant-proof` proves
-  for release 1.0, but neither a proof nor a test of these four exists yet.
-- Release 1.1 has no clean run, no sign-off of the flow's own final
-  design, and no release run, and `runs/signoff.csv` has no figures of it
-  (`signoff/pending`).
+  each. The plan of routing only the changed nets is not met. The known
+  answer to DRT-1231, destroying the named net's wires too and routing
+  again, was not tried: in run eco1-2 the error came 45 minutes into the
+  route, so each such pin would cost another pass of that length.
+- Mutants: of signoff-10's four survivors, three are draws that `make
+  mutant-proof` proves to change no reachable state (the window's
+  `below_newest` compare and `new_valid_next`, and bank 3's push
+  condition, proved on release 1.0's averager, which the ECO changes only by
+  the clipped count beside the banks). The fourth, bank 1's
+  `head_from_push` constant, is now caught by release 1.1's `short_pattern`
+  case, whose added record (N = 46, R = 200) puts the last word and word 1
+  in the same macro two cycles apart.
+- Release 1.1 has no sign-off with its reports kept and no release run
+  with a verdict (run eco1-4's records were lost), and `runs/signoff.csv`
+  has no figures of it.
 - The bench checks that `TE_CLIPPED` is final as soon as `STATUS.DONE` reads
-  1 only through APB reads, which come about 50 core cycles apart, so it
-  would miss a count that is late by one or two cycles. A count made late by
-  64 cycles on purpose is caught only by the `record_end` run.
+  1 only through APB reads, which come about 50 core cycles apart, so alone
+  it would miss a count that is late by one or two cycles (a count made late
+  by 64 cycles on purpose is caught only by the `record_end` run). `make
+  eco1-clipped-proof`, part of `make test`, now covers every cycle: on the
+  patched averager it proves by k-induction (SymbiYosys, Yices, depth 4)
+  that neither `TE_CLIPPED` nor `AVG_COUNT` changes while the averager's
+  done is 1, until the next arm or reset. It first fails, as it must, on a
+  copy whose clipped count is summed one cycle later (after 10 cycles of
+  bounded search), and on a check that done is never 1 with a clipped count
+  above 0. Both registers and `STATUS` are read through the same read mux,
+  so the proof on the averager is the register's property.
 
 Release 1.0:
 
@@ -182,11 +192,15 @@ Release 1.0:
   (`reports/6_final.txt`). The floorplan check and sign-off leave them out.
 - Three mutants survive, and `make mutant-proof` shows that none of them
   changes a reachable state. It is part of `make test`, and each proof
-  follows two runs that must fail. Two are in the window's `s_axis_tready`
-  logic (a room check and the drain-end branch). They are proved by abc pdr,
-  unbounded, on a copy of the window whose clock gates become enables. The
-  runs that must fail drop the top's rule that `advance` needs
-  `window_ready`, and reach the states where the mutants could act. The
+  follows a run that must fail on its own assertion and a run that reaches
+  the state in which the mutant could act. Two are in the window: bit 5 of
+  a step candidate inverted in the `below_newest` compare, which feeds
+  `window_ready`, and the drain-end term of `new_valid_next` stuck at 1.
+  Each mutant's next value is registered beside the RTL's register and
+  compared in every cycle, by abc pdr, unbounded, on a copy of the window
+  whose clock gates become enables. The runs that must fail drop the top's
+  rule that `advance` needs `window_ready` for the first, and hold the
+  drain-end term at 0 for the second. The
   third loads bank 3's queue head on every push, which would matter only if
   a second word reached the bank during its read cycle. Only bank 0 sees
   that, at the pattern wrap when the word count is 1 mod 4, so no port
@@ -228,7 +242,8 @@ make test
 It runs, side by side on the cores that it is given, the model's unit tests,
 the testbench, mutants and coverage of each release through the sign-off
 command (one run a release), the RTL four-state simulation of each release,
-the proofs of the surviving mutants, and the flow from synthesis through
+the proofs of the surviving mutants and of release 1.1's counts at done,
+and the flow from synthesis through
 global placement and scan stitching (with its checks of constraints, macros
 and supplies), the floorplan and scan check (and the same check on a
 floorplan built to fail), and the sign-off command's early check of
@@ -242,9 +257,12 @@ off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
 timing model per corner, netlist, SPEF and the SDC of each mode) and the
 project's own checks (scan shift and four-state simulation of the final
 netlist, floorplan, scan, routing-layer and Vt check of the routed design).
-Beside that sign-off it builds release 1.1 by the ECO stage on 1.0's final
+After that sign-off it builds release 1.1 by the ECO stage on 1.0's final
 database (`make eco1-flow`), and then signs it off at `eja_eco1` with its
-own views and checks (`make signoff-eco1`). It takes hours and is not part of
+own views and checks (`make signoff-eco1`). The three steps run one after
+another, since the ECO's route of the whole block (about 33 GB) beside a
+sign-off run was killed for lack of memory on the 48 GB machine (run
+eco1-4). It takes hours and is not part of
 CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for both levels.
 
 ## Reference model
