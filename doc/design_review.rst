@@ -274,8 +274,12 @@ any work on it.
      - low
      - The eight ``take`` and clip bits are registered and summed a cycle
        later, so the count is final one cycle after ``AVG_COUNT``.
-     - bench reads of ``TE_CLIPPED`` as soon as ``STATUS.DONE`` reads 1, and
-       the bench's check that the count does not change once ``DONE`` is set
+     - bench reads of ``TE_CLIPPED`` as soon as ``STATUS.DONE`` reads 1, the
+       bench's check that the count does not change once ``DONE`` is set,
+       and ``make eco1-clipped-proof``, which proves that neither count
+       changes in any cycle while the averager's done is 1 (the bench's APB
+       reads, about 50 cycles apart, alone would miss a count one or two
+       cycles late)
    * - E5
      - With the documents in the patch, the committed interface would still
        describe release 1.0 only, and a model that learned the new ``ID``
