@@ -19,11 +19,14 @@ clean-4's hand-off views and written by ``scripts/integration_figures.py``.
 Release 1.1
 -----------
 
-Release 1.1 is not signed off, and its views are not handed off. This
-section says what a parent will see change once it is. The ECO is meant to
-keep the ports, pins, pin order, outline and every cell of release 1.0 where
-they are, so that the abstract LEF of release 1.0 stands for 1.1. The
-sign-off's frozen check compares these with release 1.0's final database.
+Release 1.1 is signed off (sign-off 13 at ``eja_eco1``, run eco1-5,
+commit f78a378; see the README for the release run). Its views are made by
+``make eco1-views`` under ``build/eco1/flow/views/``, with the same files and
+names as release 1.0's. The ECO keeps the ports, pins, pin order, outline,
+placement and clock tree cells of release 1.0: the sign-off's frozen check
+compared them with release 1.0's final database and found no change, so the
+abstract LEF of release 1.0 stands for 1.1 and a parent's floorplan, pin
+plan and power grid stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -40,26 +43,59 @@ sign-off's frozen check compares these with release 1.0's final database.
        Register map)
    * - Cells
      - 90,063 after fill was left out (clean-4)
-     - 399 more, none moved, removed or resized (run eco1-2, sign-off 10)
+     - 403 more (30 registers, the count and response logic, taps, a clock
+       buffer, a scan enable buffer and seven hold buffers); none moved or
+       removed, and two of release 1.0's cells changed flavour in place
+       (sign-off 13)
    * - Scan chains 11 and 14
      - 509 and 505 flip-flops
      - 524 and 520, each with 15 of the new registers
    * - Wires
      - as routed by release 1.0's flow
-     - the whole block routed again on release 1.0's guides (run eco1-2):
-       43,902 of the 90,866 nets of release 1.0 have other wires, so the
-       extracted parasitics, and with them the timing models, change
-       everywhere, though no pin, cell or clock tree cell moves
+     - the whole block routed again on release 1.0's guides, twice: 44,611
+       nets have other wires (sign-off 13), so the extracted parasitics,
+       and with them the timing models, change everywhere, though no pin,
+       cell or clock tree cell moves
+   * - Power (workload, 1.0 GHz, TT)
+     - 49.79 mW (signoff-6)
+     - 49.86 mW (sign-off 13), of which 35.3 mW the four macros, 7.41 mW
+       clock and 0.87 mW leakage
+   * - Slack inside the block
+     - setup +5.6 ps at SS, hold +5.0 ps at FF
+     - setup +4.0 ps at SS, hold +5.6 ps at FF (sign-off 13)
 
-The timing models and the port timing figures of release 1.1 will come from
-its first passing sign-off. Sign-off 10 read 49.86 mW on the workload,
-against 49.8 mW for release 1.0, and setup +4.5 ps at SS and hold +4.8 ps
-at FF inside the block. Its new registers hang on a clock buffer of their
-own on the parent net of ``count_q``'s leaves, matched to their arrival
-(run eco1-2: -1.6 ps at TT before the route, with the 171 sinks of release
-1.0 under that net moved by at most 6.0 ps), and their scan enables, in
-the version not yet routed, on a buffer of their own on the scan enable
-port's net, which then has two loads instead of one.
+The new registers hang on a clock buffer of their own on the parent net of
+``count_q``'s leaves, matched to their arrival (run eco1-5: -1.6 ps at TT
+before the route, with the 171 sinks of release 1.0 under that net moved by
+at most 6.0 ps), and their scan enables on a buffer of their own on the
+scan enable port's net, which now has two loads instead of one.
+
+The tables below are the figures of the sections Clocks and port budgets
+and Timing models for release 1.1, from its views in run eco1-5. Against
+release 1.0 the clock insertion moved by at most 6 ps and the model arcs by
+at most 4 ps, but the latest hold arc at ``m_axis_tready``, which grew from 111 to 120 ps
+at SS (99 to 107 at TT, 93 to 100 at FF). A parent that was balanced on
+release 1.0's views times again with these.
+
+.. include:: integration_figures_eco1.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
+
+.. include:: integration_figures_eco1.rst
+   :start-after: .. begin arcs
+   :end-before: .. end arcs
+
+.. include:: integration_figures_eco1.rst
+   :start-after: .. begin hold-excess
+   :end-before: .. end hold-excess
+
+.. include:: integration_figures_eco1.rst
+   :start-after: .. begin setup-excess
+   :end-before: .. end setup-excess
+
+.. include:: integration_figures_eco1.rst
+   :start-after: .. begin hold-margin
+   :end-before: .. end hold-margin
 
 Outline and orientation
 -----------------------

@@ -236,3 +236,12 @@ uncertainty in.
      - 0
      - router: 0 violations after the second route; sign-off at eja: SIGNOFF PASS, 28 passed; at eja_eco1: SIGNOFF PASS
      - 12,630 (cells)
+   * - `eco1-5 <eco1-5.rst>`_, `signoff-12 <signoff-12.rst>`_, `signoff-13 <signoff-13.rst>`_, `signoff-14 <signoff-14.rst>`_
+     - f78a378, clean checkout, empty build folder
+     - ``make signoff``: release 1.0's flow and sign-off, the ECO stage (two routes of the whole block, setup swaps, finish, GDS) and its sign-off, then the release run of release 1.1
+     - ECO route +2.7; second route -4.5; after two swaps +4.0 at SS (sign-off 0.004045 ns)
+     - 0.0
+     - +5.6 at FF (sign-off 0.005601 ns)
+     - 0
+     - router: 0 after each route; signoff-12 at eja: SIGNOFF PASS, 28 passed; signoff-13 at eja_eco1: SIGNOFF PASS, 29 passed; release run signoff-14: SIGNOFF PASS, 30 passed
+     - 12,630 (cells), 58.2% with taps and macros

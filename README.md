@@ -25,7 +25,7 @@ purple, registers and APB black. Other cells are light grey.
 
 ## Status
 
-Release 1.0 is the signed-off release: commit 44d64c2, which adds only run
+Release 1.0 is signed off: commit 44d64c2, which adds only run
 records and figures to commit e5905a6 and keeps its design, constraints and
 flow. Run clean-4 (`runs/clean-4.rst`) is `make signoff
 SIGNOFF_ARGS=--record` from an empty build folder, in a clean checkout of
@@ -38,29 +38,41 @@ SIGNOFF PASS (29 checks, the record check comparing every figure with
 `runs/signoff.csv`). Releases are named by commit. An earlier version of this
 file named a tag for release 1.0 that was never part of the repository.
 
-Release 1.1 is not signed off; release 1.0 stays the signed-off release. 1.1
-adds the read-only register `TE_CLIPPED` at 0x0014 (the number of symbols of
-the last accumulation whose timing error is clipped at +127 or -128) and
-reads `ID` as 0x454A4102. On the workload's channel about 21% of the symbols
-report a clipped timing error, and their sums in the averager read short, so
-software needs that count when it sets `TE_WEIGHT` and the CTLE entry (EJA
-specification, sections Timing error in 1/256 UI and Averager). The change
-is an ECO on release 1.0's routed database: the patches in `eco/` change a
-copy of the locked RTL and bench, and the ECO stage (`flow/eco1.mk`) inserts
-the resynthesized logic into 1.0's final database without moving any of its
-cells. Its function checks pass (bench, mutants, coverage, four-state RTL,
-in `make test`).
+Release 1.1 is signed off: the design, ECO patches, constraints and flow of
+commit f78a378. The commits after it up to this file's add only run records,
+documents and a proof (`make eco1-clipped-proof`, whose target is the only
+change to the Makefile and `flow/eco1.mk`), and change no design, patch,
+constraint, flow script or sign-off configuration. Run eco1-5 (`runs/eco1-5.rst`) is `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder, in a clean checkout of
+commit f78a378 beside the specification's limits. It built release 1.0
+again and signed it off at `eja` (signoff-12, `runs/signoff-12.rst`: SIGNOFF
+PASS, 28 checks, figures equal to the recorded ones), built release 1.1 by
+the ECO stage on that final database, and signed it off at `eja_eco1` in
+both modes at SS, TT and FF (signoff-13, `runs/signoff-13.rst`: SIGNOFF
+PASS, 29 checks, lock compared). The project's own checks passed on both
+final designs. The release run on the same result, signoff-14 (`signoff run
+signoff/eja_eco1.toml --release`, `runs/signoff-14.rst`), ended
+SIGNOFF PASS (30 checks, the record check comparing its 20 figures with
+`runs/signoff.csv`).
 
-Run eco1-3 (`runs/eco1-3.rst`, commit 6607f93) was the first clean `make
-signoff` of both releases: release 1.0 passed again (signoff-11), and
-release 1.1's sign-off failed only on setup (-4.5 ps), on a path of release
-1.0's sums read mux that the second route of the whole block had slowed.
-The ECO stage now ends with flavour swaps on that route (commit 74035cc).
-Run eco1-4 (`runs/eco1-4.rst`) at that commit ended SIGNOFF PASS at
-`eja_eco1` (setup +4.0 ps, hold +5.6 ps), but its build folder and reports
-were lost with a stop of the machine before they were copied, and its
-release run has no verdict, so it does not sign off release 1.1. Its layout
-picture, with the new cells in green, is `runs/routed-eco1-4.png`.
+1.1 adds the read-only register `TE_CLIPPED` at 0x0014 (the number of
+symbols of the last accumulation whose timing error is clipped at +127 or
+-128) and reads `ID` as 0x454A4102. On the workload's channel about 21% of
+the symbols report a clipped timing error, and their sums in the averager
+read short, so software needs that count when it sets `TE_WEIGHT` and the
+CTLE entry (EJA specification, sections Timing error in 1/256 UI and
+Averager). The change is an ECO on release 1.0's routed database: the
+patches in `eco/` change a copy of the locked RTL and bench, and the ECO
+stage (`flow/eco1.mk`) inserts the resynthesized logic into 1.0's final
+database without moving any of its cells, routes the whole block again on
+1.0's guides, repairs hold, routes again, and swaps two cells' flavour in
+place to recover the setup that the second route lost (-4.5 ps to +4.0
+ps). Ports, pins, pin order, outline, placement and clock tree are those of
+release 1.0 (the sign-off's frozen check), so release 1.0's abstract stands
+for 1.1; the EJA integration notes (section Release 1.1) say what a parent
+sees change. The layout picture of release 1.1, with the 403 new cells in
+green, is `runs/routed-eco1-4.png` (run eco1-5 drew the same file byte for
+byte).
 
 The RTL is frozen (commit 213cd4d) and the outline is fixed from 54%
 starting utilization. The die area (42,966 um2) is one of the locked limits
@@ -96,29 +108,33 @@ records are in `runs/`.
 | Power (workload, 1.0 GHz) | reported | 49.8 mW, of which 35.3 mW the four macros (estimate: 6 mW each and Liberty), 7.4 mW clock, 0.87 mW leakage (TT) | signoff-6, e5905a6 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared; release run: SIGNOFF PASS, 29 checks | signoff-6 (clean-4), e5905a6; signoff-7, e5905a6 |
 
-Release 1.1 (ECO 1) is not signed off. Its figures below come from run
-eco1-2 (`runs/eco1-2.rst`) and its sign-off signoff-10
-(`runs/signoff-10.rst`), made with the ECO files of commit 9c88f82 on a
-final design finished without the repair after the route, unless a row
-names run eco1-1 and signoff-9 (ECO files of commit f3d241f).
+Release 1.1 (ECO 1) figures come from run eco1-5 (`runs/eco1-5.rst`) at
+commit f78a378 and its sign-off, signoff-13 (`runs/signoff-13.rst`), unless
+a row names another run.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Bench runs against the 1.1 model | all pass | 14 of 14 items | signoff-10, 9c88f82 |
-| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-10, 9c88f82 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (329 of 330) | signoff-10, 9c88f82 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (1 proved equivalent by the tool), 18 of 20; the four survivors lie in release 1.0's window and averager banks | signoff-10, 9c88f82 |
-| Four-state simulation and scan shift | pass, each after a run that must fail | pass on the 1.1 RTL and final netlist; 16 of 16 chains (505 to 524 flops, and 97) | eco1-2, `make own-checks` with `CHECK_LEVEL=eja_eco1`, 9c88f82 |
-| Cells added, cells of 1.0 moved | at most 800, none | 399 added, 0 moved, removed or resized; 45,099 nets rerouted | signoff-10, 9c88f82 |
-| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the ECO's cells | unchanged | signoff-10, 9c88f82 |
-| Clock of the new registers before the route, TT | within 10 ps of `count_q`, slew at most 60 ps | -1.6 ps, 31.3 ps; the 171 sinks of 1.0 under the same parent net moved by at most 6.0 ps | eco1-2, 9c88f82 |
-| Setup at 1.0 GHz, SS, extracted | no negative slack | +4.5 ps (`sums_position[1]_reg` to `response_data[15]_reg` through one new gate) | signoff-10, 9c88f82 |
-| Hold, FF, extracted, both modes | no negative slack | +4.8 ps | signoff-10, 9c88f82 |
-| Slew and capacitance | Liberty's 320 ps and 23.04 fF | fail: 30 scan enable pins of the new registers at up to 482 ps (SS); capacitance passes | signoff-10, 9c88f82 |
-| Equivalence with the resynthesized netlist, RTL match | pass | pass | signoff-10, 9c88f82 |
-| Routing and DRC | no violation | pass: router 0 after 7 passes, 0 rule violations, shorts or opens; deck clean | signoff-10, 9c88f82 |
-| Static IR drop, power | at most 2% per rail; reported | pass; 49.86 mW (release 1.0: 49.8 mW) | signoff-10, 9c88f82 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, electrical failed | signoff-10, 9c88f82 |
+| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9702 | signoff-13, f78a378 |
+| CDR loop latency (workload) | at most 16 cycles | 14 | signoff-13, f78a378 |
+| Throughput at pattern lengths 33, 46 and 127 | at least 7.8 | 7.9012, 7.9092 and 7.8992 | signoff-13, f78a378 |
+| Bench runs against the 1.1 model | all pass | 14 of 14 items | signoff-13, f78a378 |
+| Bench on the synthesized and the final netlist | all pass | 20 of 20 items | signoff-13, f78a378 |
+| Coverage | 90% of lines and branches | 100% of lines (899), 99.7% of branches (329 of 330; the aligner's final `else`, as in 1.0) | signoff-13, f78a378 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 (1 each proved equivalent by the tool); the two survivors proved to change no reachable state (`make mutant-proof`) | signoff-13, f78a378 |
+| `TE_CLIPPED` and `AVG_COUNT` final while done is 1 | proved, after two runs that must fail | proved (k-induction, depth 4); fails on a count one cycle late | `make eco1-clipped-proof`, commit 622eb40 on f78a378's RTL |
+| Four-state simulation and scan shift | pass, each after runs that must fail | pass on the 1.1 RTL and final netlist; 16 of 16 chains (505 to 524 flops, and 97) | eco1-5, `make own-checks-eco1`, f78a378 |
+| Cells added, cells of 1.0 moved | at most 800, none | 403 added (396 by the insertion, 4 hold buffers of the new logic's repair before the route, 3 hold buffers of the repair after it), 0 moved or removed, 2 resized in place (setup swaps); 44,611 nets rerouted | signoff-13, f78a378 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the ECO's cells | unchanged | signoff-13, f78a378 |
+| Clock of the new registers before the route, TT | within 10 ps of `count_q`, slew at most 60 ps | -1.6 ps, 31.3 ps; the 171 sinks of 1.0 under the same parent net moved by at most 6.0 ps | eco1-5, f78a378 |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | +4.0 ps (`sums_position[1]_reg` to `response_data[4]_reg` through one new gate; -4.5 ps after the second route, before two swaps) | signoff-13, f78a378 |
+| Hold, FF, extracted, both modes | no negative slack | +5.6 ps | signoff-13, f78a378 |
+| Slew and capacitance | Liberty's 320 ps and 23.04 fF | none over at SS, TT or FF (worst slew 276 ps at FF, capacitance 19.9 fF) | signoff-13, f78a378 |
+| Clock slew at the registers, port skew | at most 60 ps, at most 50 ps | 57.0 ps at TT, 19.9 ps at SS | signoff-13, f78a378 |
+| Equivalence with the resynthesized netlist, RTL match | pass | pass | signoff-13, f78a378 |
+| Routing and DRC | no violation | router 0 after each route, 0 rule violations, shorts or opens; deck clean | signoff-13, f78a378 |
+| Static IR drop | at most 2% per rail | 1.10% on VDD, 1.01% on VSS | signoff-13, f78a378 |
+| Power (workload, 1.0 GHz, TT) | reported | 49.86 mW (release 1.0: 49.79 mW) | signoff-13, f78a378 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared; release run: SIGNOFF PASS, 30 checks, record compared | signoff-13, signoff-14, f78a378 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 first estimate of about 50,000. Six lanes would be nearer that estimate but
@@ -139,24 +155,22 @@ Release 1.1:
   repair's route of five nets (after 3 minutes). A probe of the pin access
   alone found every cell pin with an access point, so the cause lies in the
   router's pass and is not known. The ECO stage therefore routes the whole
-  block again on the guides kept, which changed the wires of 43,902 of
-  release 1.0's 90,866 nets (cells and clock tree unchanged), and the repair
-  after the route now does the same when it adds cells, about 55 minutes
-  each. The plan of routing only the changed nets is not met. The known
+  block again on the guides kept, and the repair after the route does the
+  same when it adds cells (2,518 s and 2,565 s in run eco1-5, where the
+  sign-off counts 44,611 nets rerouted; cells and clock tree unchanged).
+  The second route took setup from +2.7 ps to -4.5 ps on a path of release
+  1.0's sums read mux, which two flavour swaps recover (+4.0 ps). The plan of routing only the changed nets is not met. The known
   answer to DRT-1231, destroying the named net's wires too and routing
   again, was not tried: in run eco1-2 the error came 45 minutes into the
   route, so each such pin would cost another pass of that length.
-- Mutants: of signoff-10's four survivors, three are draws that `make
-  mutant-proof` proves to change no reachable state (the window's
-  `below_newest` compare and `new_valid_next`, and bank 3's push
-  condition, proved on release 1.0's averager, which the ECO changes only by
-  the clipped count beside the banks). The fourth, bank 1's
-  `head_from_push` constant, is now caught by release 1.1's `short_pattern`
-  case, whose added record (N = 46, R = 200) puts the last word and word 1
-  in the same macro two cycles apart.
-- Release 1.1 has no sign-off with its reports kept and no release run
-  with a verdict (run eco1-4's records were lost), and `runs/signoff.csv`
-  has no figures of it.
+- Mutants: signoff-13 leaves two survivors, the window's `below_newest`
+  compare and bank 3's push condition, which are draws that `make
+  mutant-proof` proves to change no reachable state (proved on release
+  1.0's RTL; the ECO changes the averager only by the clipped count beside
+  the banks, and the window not at all). Bank 1's `head_from_push`
+  constant, which survived signoff-10, is caught by release 1.1's
+  `short_pattern` case, whose added record (N = 46, R = 200) puts the last
+  word and word 1 in the same macro two cycles apart.
 - The bench checks that `TE_CLIPPED` is final as soon as `STATUS.DONE` reads
   1 only through APB reads, which come about 50 core cycles apart, so alone
   it would miss a count that is late by one or two cycles (a count made late
@@ -249,8 +263,9 @@ and supplies), the floorplan and scan check (and the same check on a
 floorplan built to fail), and the sign-off command's early check of
 constraints and taps on the placed database. `.ci/run` installs what it
 needs and calls it. From a clean clone with an empty HOME it took 7 min 23 s
-on the idle machine at commit 4137fab, and 14 min 16 s at commit f3d241f on
-5 cores beside a routing run.
+on the idle machine at commit 4137fab, 14 min 16 s at commit f3d241f on
+5 cores beside a routing run, and 8 min 21 s at commit 622eb40 on 9 cores
+beside release 1.0's flow.
 
 `make signoff` builds release 1.0 through every stage to GDS and signs it
 off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
@@ -299,6 +314,10 @@ power and time the block.
 | SPEF | `views` | `flow/views/eja_SS.spef`, `eja_TT.spef`, `eja_FF.spef` | SS, TT, FF |
 | SDC | `views` | `flow/views/eja_func.sdc`, `eja_shift.sdc` | `func`, `shift` |
 
+`make eco1-views` writes the same files of release 1.1 under
+`build/eco1/flow/views/` from the ECO's final database, and `make
+signoff-eco1` calls it.
+
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 extraction, as the sign-off's do. Each timing model is written in a session
 with its corner's library and SPEF alone.
@@ -310,7 +329,9 @@ both flat and with the timing model in a parent of one instance, under the
 same port delays (`build/flow/integration/`). `python3
 scripts/integration_figures.py --run RUN --commit COMMIT --out
 doc/integration_figures.rst` turns them and the models' arcs into the tables
-that the integration notes include.
+that the integration notes include. For release 1.1 the same script with
+`--flow build/eco1/flow --out doc/integration_figures_eco1.rst` wrote the
+tables of run eco1-5.
 
 ## Tools
 
