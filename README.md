@@ -145,10 +145,6 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 Release 1.1:
 
-- Scan enable slew: run eco1-2 hung the 30 new registers' scan enables
-  directly on the scan enable port's net (482 ps at SS against 320). The
-  insertion now gives them a buffer of their own, and the electrical check
-  passed in run eco1-3's sign-off at `eja_eco1`. Closed.
 - The repair after the route: the router's incremental pass, with every
   other wire kept, stopped on DRT-1231 at pins of nets that nothing had
   touched, once in the ECO's own route (after 45 minutes) and once in the
@@ -159,7 +155,8 @@ Release 1.1:
   same when it adds cells (2,518 s and 2,565 s in run eco1-5, where the
   sign-off counts 44,611 nets rerouted; cells and clock tree unchanged).
   The second route took setup from +2.7 ps to -4.5 ps on a path of release
-  1.0's sums read mux, which two flavour swaps recover (+4.0 ps). The plan of routing only the changed nets is not met. The known
+  1.0's sums read mux, which two flavour swaps recover (+4.0 ps). The
+  plan of routing only the changed nets is not met. The known
   answer to DRT-1231, destroying the named net's wires too and routing
   again, was not tried: in run eco1-2 the error came 45 minutes into the
   route, so each such pin would cost another pass of that length.
@@ -171,6 +168,13 @@ Release 1.1:
   constant, which survived signoff-10, is caught by release 1.1's
   `short_pattern` case, whose added record (N = 46, R = 200) puts the last
   word and word 1 in the same macro two cycles apart.
+
+Closed in release 1.1:
+
+- Scan enable slew: run eco1-2 hung the 30 new registers' scan enables
+  directly on the scan enable port's net (482 ps at SS against 320). The
+  insertion now gives them a buffer of their own, and the electrical check
+  passed in run eco1-3's sign-off at `eja_eco1`.
 - The bench checks that `TE_CLIPPED` is final as soon as `STATUS.DONE` reads
   1 only through APB reads, which come about 50 core cycles apart, so alone
   it would miss a count that is late by one or two cycles (a count made late
@@ -243,7 +247,7 @@ Release 1.0:
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, and the ECO stage of release 1.1 (`flow/eco1.mk`) |
-| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, layout picture, sign-off run summary |
+| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, proofs of the surviving mutants and of release 1.1's counts at done, layout picture, sign-off run summary, integration figures |
 | `signoff/` | sign-off configuration, the specification's limits, and `pending` (open sign-off items) |
 | `runs/` | table of runs and their records |
 
