@@ -268,8 +268,9 @@ floorplan built to fail), and the sign-off command's early check of
 constraints and taps on the placed database. `.ci/run` installs what it
 needs and calls it. From a clean clone with an empty HOME it took 7 min 23 s
 on the idle machine at commit 4137fab, 14 min 16 s at commit f3d241f on
-5 cores beside a routing run, and 8 min 21 s at commit 622eb40 on 9 cores
-beside release 1.0's flow.
+5 cores beside a routing run, 8 min 21 s at commit 622eb40 on 9 cores
+beside release 1.0's flow, and 5 min 52 s on the idle machine at commit
+ea1b621.
 
 `make signoff` builds release 1.0 through every stage to GDS and signs it
 off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
