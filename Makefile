@@ -6,12 +6,12 @@ SIGNOFF_CONFIG := signoff/eja.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all test test-function test-flow model-test cases bench mutants coverage early-ci
-.PHONY: function-checks function-checks-eco1 four-state-rtl four-state-rtl-eco1 mutant-proof
-.PHONY: signoff own-checks own-checks-eco1 scan-shift four-state-netlist floorplan-final
+.PHONY: function-checks function-checks-eco1 four-state-rtl four-state-rtl-eco1 mutant-proof leakage-report-check
+.PHONY: signoff own-checks own-checks-eco1 own-checks-eco2 scan-shift four-state-netlist floorplan-final
 
 all: test
 
-# The test command of the README: model tests, the function checks of both releases and the CI
+# The test command of the README: model tests, the function checks of every release and the CI
 # flow, all side by side. Each recipe sets its own cores, so make starts them all at once.
 # The flow goes on the cores that make test was given, because FLOW_CPUS is where the
 # physical-design runs go. Each level's function run gets a third of those cores.
@@ -21,8 +21,8 @@ TEST_FUNCTION_CORES = $(shell cores=$$(nproc); echo $$(( cores / 3 > 2 ? cores /
 test:
 	$(MAKE) -j FLOW_CPUS=$(TEST_CPUS) FUNCTION_CORES=$(TEST_FUNCTION_CORES) model-test test-function test-flow
 
-test-function: function-checks function-checks-eco1 four-state-rtl four-state-rtl-eco1 mutant-proof \
-  eco1-clipped-proof
+test-function: function-checks function-checks-eco1 function-checks-eco2 four-state-rtl four-state-rtl-eco1 \
+  mutant-proof eco1-clipped-proof leakage-report-check
 
 test-flow: ci-flow early-ci
 
@@ -61,8 +61,10 @@ early-ci: ci-flow
 
 include flow/flow.mk
 include flow/eco1.mk
+include flow/eco2.mk
 
-# Levels: release 1.0 and its ECO 1. CHECK_LEVEL picks the level of the function and own checks.
+# Levels: release 1.0, its ECO 1 (release 1.1) and ECO 2 on that (release 1.2). CHECK_LEVEL picks
+# the level of the function and own checks.
 CHECK_LEVEL ?= eja
 
 eja_config = $(SIGNOFF_CONFIG)
@@ -79,13 +81,20 @@ eja_eco1_rtl_checks = $(eja_eco1_flow)/checks
 eja_eco1_id = 0x454A4102
 eja_eco1_other_id = $(eja_id)
 
+eja_eco2_config = $(ECO2_CONFIG)
+eja_eco2_flow = $(ECO2_FLOW)
+eja_eco2_design = $(ECO1_DESIGN)
+eja_eco2_rtl_checks = $(eja_eco2_flow)/checks
+eja_eco2_id = $(eja_eco1_id)
+eja_eco2_other_id = $(eja_id)
+
 LEVEL_CONFIG = $($(CHECK_LEVEL)_config)
 LEVEL_FLOW = $($(CHECK_LEVEL)_flow)
 LEVEL_DESIGN = $($(CHECK_LEVEL)_design)
 LEVEL_ID = $($(CHECK_LEVEL)_id)
 OTHER_ID = $($(CHECK_LEVEL)_other_id)
 ifeq ($(LEVEL_ID),)
-$(error CHECK_LEVEL is $(CHECK_LEVEL), which is neither eja nor eja_eco1)
+$(error CHECK_LEVEL is $(CHECK_LEVEL), which is none of eja, eja_eco1 and eja_eco2)
 endif
 
 # Bench, mutants and coverage of a level in one run of the sign-off command, which gives its
@@ -99,12 +108,23 @@ function-checks: $(LEVEL_DESIGN)
 function-checks-eco1: $(ECO1_DESIGN)
 	$(MAKE) CHECK_LEVEL=eja_eco1 function-checks
 
-# Whole sign-off of both releases: every flow stage from this checkout to GDS, the sign-off
+# Release 1.2 has release 1.1's design and bench, so the function run of eja_eco1 serves it, and
+# only its lock is compared here.
+function-checks-eco2: $(ECO1_DESIGN)
+	signoff run $(ECO2_CONFIG) --only lock --out build/signoff/eja_eco2_lock -j 1
+
+# The leakage report must fail on a netlist with a cell that the kit lacks.
+leakage-report-check:
+	$(PYTHON) scripts/leakage_report.py --expect-fail build/checks/leakage_bad.txt bad=tests/cases/leakage_bad/eja_bad.v
+
+# Whole sign-off of the three releases: every flow stage from this checkout to GDS, the sign-off
 # command in both modes, and beside it the hand-off views, the integration figures and the
-# project's own checks. Release 1.0 is signed off, then the ECO stage builds 1.1 on its final
-# database, and 1.1 is signed off. It fails if any fails. The steps follow each other: the
-# ECO's route of the whole block peaks at 33 GB, and beside a sign-off run on a 48 GB machine it
-# was killed for lack of memory (run eco1-4); the sign-off runs also share runs/signoff.csv.
+# project's own checks. Release 1.0 is signed off, then the ECO 1 stage builds 1.1 on its final
+# database. The ECO 1 route of the whole block peaks at 33 GB and runs alone (beside a sign-off
+# on a 48 GB machine it was killed for lack of memory, run eco1-4). Then 1.1 is signed off while
+# the ECO 2 stage, which routes nothing, builds 1.2 on 1.1's final database (census and floors
+# side by side), and 1.2 is signed off after it. The sign-off commands of 1.1 and 1.2 take a lock in turn, since each needs about
+# 15 GB and both write runs/signoff.csv. It fails if any step fails.
 # SIGNOFF_ARGS adds options such as --record; SIGNOFF_OUT is the command's folder for 1.0.
 SIGNOFF_OUT ?= build/signoff/eja
 SIGNOFF_ARGS ?=
@@ -112,7 +132,13 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) signoff-eja
 	$(MAKE) eco1-flow
-	$(MAKE) signoff-eco1
+	@mkdir -p $(ECO1_LOGS)
+	status=0; \
+	$(MAKE) signoff-eco1 > $(ECO1_LOGS)/signoff_eco1.log 2>&1 & first=$$!; \
+	{ $(MAKE) -j3 eco2-flow && $(MAKE) signoff-eco2; } || status=1; \
+	wait $$first || status=1; \
+	cat $(ECO1_LOGS)/signoff_eco1.log; \
+	exit $$status
 
 signoff-eja: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
 	@mkdir -p $(LOGS)
@@ -134,6 +160,9 @@ own-checks: scan-shift four-state-rtl four-state-netlist floorplan-final
 
 own-checks-eco1:
 	$(MAKE) CHECK_LEVEL=eja_eco1 own-checks
+
+own-checks-eco2:
+	$(MAKE) CHECK_LEVEL=eja_eco2 own-checks
 
 four-state-rtl-eco1: $(ECO1_DESIGN)
 	$(MAKE) CHECK_LEVEL=eja_eco1 four-state-rtl

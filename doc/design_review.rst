@@ -289,3 +289,72 @@ any work on it.
        model takes the release as a parameter.
      - release 1.0's bench at ``eja`` on its unchanged cases, and the ECO's
        bench at ``eja_eco1`` on cases that the 1.1 model writes
+
+Review of ECO 2
+---------------
+
+Release 1.2 recovers leakage on the routed database of release 1.1 by
+threshold-voltage swaps alone. The plan of that ECO was reviewed against the
+kit's Liberty, LEF and DRC deck, the run records of release 1.1 and the
+sign-off configuration before any swap was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Run eco1-5 took 4 h 12 min for ``eja`` and ``eja_eco1`` with their
+       checks. A third sign-off with its views and checks and the release
+       run, all in sequence, would end the clean run near the end of a
+       working session.
+     - high
+     - The swap stage and the sign-off of ``eja_eco2`` route nothing, so they
+       run beside the sign-off of release 1.1 (about 21 GB of a 48 GB
+       machine). The two sign-off commands take a lock in turn. The release
+       run follows on the same build folder.
+     - the clean ``make signoff`` of the three levels in run eco2-2, with the
+       times of each step
+   * - L2
+     - A 40% cut of the standard cells' leakage needs about half of the SLVT
+       cells' leakage, and how much SLVT sits on paths with slack was never
+       measured.
+     - high
+     - A read-only census on release 1.1's final database gives each
+       candidate's saving against its worst setup slack at SS and hold slack
+       at FF, and sets the goal before any swap.
+     - run census-1
+   * - L3
+     - The macros have a typical view only, so a hot-corner table would put
+       them at room temperature beside cells at 100 C. The cells themselves
+       rise about 6 times from TT to SS as SLVT and 10 times as LVT, so a cut
+       made mostly in SLVT is smaller at SS than at TT.
+     - high
+     - The leakage report gives the macros' SS and FF rows as unknown, marks
+       the cells' figures as estimates from the kit's Liberty, and states the
+       cut at SS beside the TT goal.
+     - ``scripts/leakage_report.py`` in the ECO stage, after its run on a
+       netlist with a cell that the kit lacks, which must fail (also in
+       ``make test``)
+   * - L4
+     - SDFHx1's clock pin is lighter as RVT than as LVT, so a register swap
+       moves the clock of every register on its leaf. An endpoint at its
+       floor then drops below it with no swapped cell on its data path.
+     - low
+     - A register swap counts as touching every endpoint launched or
+       captured on its leaf, and on every clock net above the leaf, since
+       registers share those nets with clock gates and tree buffers.
+     - the swap stage's timing of the whole design after each batch, its
+       checks of both modes at SS, TT and FF, and the sign-off's setup and
+       hold at ``eja_eco2``
+   * - L5
+     - The plan's leakage figures came from one Liberty ``when`` state, and
+       RVT cells were taken as rare.
+     - low
+     - Figures are the state-independent ones of the kit's Liberty, and the
+       census reports the split by flavour.
+     - run census-1

@@ -153,14 +153,16 @@ $(ECO1_FLOW)/reports/routed_eco1.png: $(ECO1_FLOW)/6_final.odb scripts/layout_pi
 	$(OPENROAD_PYTHON) scripts/layout_picture.py $< $@ $(ECO1_FLOW)/reports/eco1_cells.txt \
 	  > $(ECO1_LOGS)/picture_eco1.log 2>&1 || { tail -30 $(ECO1_LOGS)/picture_eco1.log; exit 1; }
 
-# Sign-off of the ECO's level, with its views, integration figures and own checks beside it
+# Sign-off of the ECO's level, with its views, integration figures and own checks beside it. The
+# sign-off command takes the lock that release 1.2's takes too (flow/eco2.mk).
 ECO1_SIGNOFF_OUT ?= build/signoff/eja_eco1
 
 signoff-eco1: eco1-flow
 	@mkdir -p $(ECO1_LOGS)
 	status=0; \
 	$(MAKE) -k eco1-views own-checks-eco1 > $(ECO1_LOGS)/views_checks.log 2>&1 & side=$$!; \
-	signoff run $(ECO1_CONFIG) -D flow=$(ECO1_FLOW) --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	flock build/signoff.lock signoff run $(ECO1_CONFIG) -D flow=$(ECO1_FLOW) --out $(ECO1_SIGNOFF_OUT) \
+	  -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$side || status=1; \
 	cat $(ECO1_LOGS)/views_checks.log; \
 	exit $$status
