@@ -109,9 +109,10 @@ function-checks-eco1: $(ECO1_DESIGN)
 	$(MAKE) CHECK_LEVEL=eja_eco1 function-checks
 
 # Release 1.2 has release 1.1's design and bench, so the function run of eja_eco1 serves it, and
-# only its lock is compared here.
+# only its lock and design are judged here. Without the lock beside the checkout, the design
+# check is what the run judges.
 function-checks-eco2: $(ECO1_DESIGN)
-	signoff run $(ECO2_CONFIG) --only lock --out build/signoff/eja_eco2_lock -j 1
+	signoff run $(ECO2_CONFIG) --only lock,design --out build/signoff/eja_eco2_lock -j 2
 
 # The leakage report must fail on a netlist with a cell that the kit lacks.
 leakage-report-check:

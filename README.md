@@ -243,11 +243,11 @@ Release 1.0:
 | `doc/` | specification, interface (ports, registers, outcomes of meeting accesses), design review table, integration notes and the figure tables they include |
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists the files |
-| `eco/` | patches of release 1.1 (ECO 1) to the RTL, testbench and `design.json` of release 1.0, applied by make to a copy under `build/eco1/src` |
+| `eco/` | patches of release 1.1 (ECO 1) to the RTL, testbench and `design.json` of release 1.0, applied by make to a copy under `build/eco1/src`; release 1.2 keeps 1.1's design |
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, and the ECO stage of release 1.1 (`flow/eco1.mk`) |
-| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, proofs of the surviving mutants and of release 1.1's counts at done, layout picture, sign-off run summary, integration figures |
+| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, the ECO stage of release 1.1 (`flow/eco1.mk`) and the leakage ECO of release 1.2 (`flow/eco2.mk`: census, threshold-voltage swaps, guard band checks) |
+| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, proofs of the surviving mutants and of release 1.1's counts at done, leakage report by corner and flavour, comparison of two releases' views, layout picture, sign-off run summary, integration figures |
 | `signoff/` | sign-off configuration, the specification's limits, and `pending` (open sign-off items) |
 | `runs/` | table of runs and their records |
 
@@ -258,9 +258,11 @@ make test
 ```
 
 It runs, side by side on the cores that it is given, the model's unit tests,
-the testbench, mutants and coverage of each release through the sign-off
-command (one run a release), the RTL four-state simulation of each release,
-the proofs of the surviving mutants and of release 1.1's counts at done,
+the testbench, mutants and coverage of releases 1.0 and 1.1 through the
+sign-off command (one run a release; release 1.2 has 1.1's design and bench,
+so 1.1's run serves it and only its lock is compared), the RTL four-state
+simulation of each design, the proofs of the surviving mutants and of release
+1.1's counts at done, the leakage report's run on a netlist that must fail,
 and the flow from synthesis through
 global placement and scan stitching (with its checks of constraints, macros
 and supplies), the floorplan and scan check (and the same check on a
@@ -277,13 +279,16 @@ off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
 timing model per corner, netlist, SPEF and the SDC of each mode) and the
 project's own checks (scan shift and four-state simulation of the final
 netlist, floorplan, scan, routing-layer and Vt check of the routed design).
-After that sign-off it builds release 1.1 by the ECO stage on 1.0's final
-database (`make eco1-flow`), and then signs it off at `eja_eco1` with its
-own views and checks (`make signoff-eco1`). The three steps run one after
-another, since the ECO's route of the whole block (about 33 GB) beside a
-sign-off run was killed for lack of memory on the 48 GB machine (run
-eco1-4). It takes hours and is not part of
-CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for both levels.
+After that sign-off it builds release 1.1 by the ECO 1 stage on 1.0's final
+database (`make eco1-flow`), alone, since that stage's route of the whole
+block (about 33 GB) beside a sign-off run was killed for lack of memory on
+the 48 GB machine (run eco1-4). Then it signs off release 1.1 at `eja_eco1`
+with its own views and checks (`make signoff-eco1`) while the ECO 2 stage,
+which routes nothing, builds release 1.2 on 1.1's final database (`make
+eco2-flow`), and signs off 1.2 at `eja_eco2` after that stage (`make
+signoff-eco2`). The two sign-off commands take a lock in turn (`flock`), so
+that they never run at once. It takes hours and is not part of CI.
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` for every level.
 
 ## Reference model
 
@@ -321,7 +326,9 @@ power and time the block.
 
 `make eco1-views` writes the same files of release 1.1 under
 `build/eco1/flow/views/` from the ECO's final database, and `make
-signoff-eco1` calls it.
+signoff-eco1` calls it. `make eco2-views` writes those of release 1.2 under
+`build/eco2/flow/views/`, and compares its LEF and SPEF files with 1.1's
+(`build/eco2/flow/reports/views_against_1_1.txt`).
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 extraction, as the sign-off's do. Each timing model is written in a session
@@ -343,4 +350,4 @@ tables of run eco1-5.
 The project needs the `signoff` command installed on the machine (the
 project's sign-off; only its SIGNOFF PASS counts as signed off), OpenROAD,
 Yosys with `read_slang`, SymbiYosys with abc and Yices, Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+KLayout, Python 3 with pytest, `flock` (util-linux, for `make signoff`), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
