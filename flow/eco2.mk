@@ -36,7 +36,7 @@ eco2_swaps_files := $(ECO2_BASE) $(ECO1_FLOW)/6_final.spef $(ECO2_LEAKAGE) $(ECO
   $(ECO2_SESSION)
 eco2_swaps_settings := VT_ORDER ECO2_SETUP_GUARD_PS ECO2_HOLD_GUARD_PS ECO2_BATCH ECO2_PASS2_SLACK_PS FLOW_THREADS
 
-.PHONY: eco2-census eco2-flow eco2-views eco2-leakage signoff-eco2 function-checks-eco2
+.PHONY: eco2-census eco2-flow eco2-probe eco2-views eco2-leakage signoff-eco2 function-checks-eco2
 
 # The stages below call make again on ECO2_FLOW, where they must not be defined twice.
 ifndef ECO2_NESTED
@@ -122,6 +122,16 @@ $(ECO2_REPORTS)/leakage_corners.txt: $(ECO2_FLOW)/6_final.odb scripts/leakage_re
 	$(PYTHON) scripts/leakage_report.py $@ release_1.1=$(ECO1_FLOW)/6_final.v release_1.2=$(ECO2_FLOW)/6_final.v
 
 eco2-flow: $(ECO2_FLOW)/6_final.gds $(ECO2_REPORTS)/routed_eco2.png $(ECO2_REPORTS)/leakage_corners.txt
+
+# Probe of the swaps' unexplained misses (read-only, not part of make signoff): each path of
+# reports/eco2_unexplained.txt beside the same path on release 1.1's database
+eco2-probe: $(ECO2_FLOW)/6_final.odb flow/eco2_probe.tcl scripts/eco2_probe_diff.py
+	ECO2_BASE=$(ECO2_BASE) ECO2_PROBE_IN=$(ECO2_REPORTS)/eco2_unexplained.txt \
+	  ECO2_PROBE_OUT=$(ECO2_REPORTS)/eco2_probe_release_1_1.txt FLOW_OUT=$(ECO2_FLOW) \
+	  $(OPENROAD) $(call stage_script,flow/eco2_probe.tcl) > $(ECO2_LOGS)/eco2_probe.log 2>&1 \
+	  || { tail -30 $(ECO2_LOGS)/eco2_probe.log; exit 1; }
+	$(PYTHON) scripts/eco2_probe_diff.py $(ECO2_REPORTS)/eco2_unexplained.txt \
+	  $(ECO2_REPORTS)/eco2_probe_release_1_1.txt $(ECO2_REPORTS)/eco2_swapped_cells.txt $(ECO2_REPORTS)/eco2_probe.txt
 
 # Views and integration figures by the flow's own rules on ECO2_FLOW, whose database and GDS
 # this file makes; then the comparison of the LEF and SPEF with release 1.1's

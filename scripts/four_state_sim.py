@@ -196,7 +196,7 @@ def main():
             # unreset datapath register, so it is reported and not judged.
             checked = CORE_OUTPUTS + APB_OUTPUTS
         gate_sim.write_cell_views([cell for cell in cells if cell != "fakeram7_256x256"], views, models)
-        sources = [BENCH, views, MACRO_MODEL] + sources + gate_sim.kit_files()
+        sources = [BENCH, views, MACRO_MODEL] + sources + gate_sim.simulation_kit_files(arguments.work)
         image, compile_seconds = gate_sim.compile_bench(sources, "eja_xcheck_tb", arguments.work, MESSAGES)
         plusargs = [f"+core_reset_cycles={arguments.core_reset_cycles}"]
         if arguments.expect_fail == "reset":

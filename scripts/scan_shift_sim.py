@@ -269,7 +269,7 @@ def check(arguments, lines):
             lengths[index] = (length, parity)
             file.write(f"{index} {length} {parity}\n")
     cycles = max(length for length, _ in lengths.values()) + EXTRA_CYCLES
-    sources = [BENCH, views, simulated, MACRO_MODEL] + gate_sim.kit_files()
+    sources = [BENCH, views, simulated, MACRO_MODEL] + gate_sim.simulation_kit_files(arguments.work)
     image, compile_seconds = gate_sim.compile_bench(sources, "eja_scan_tb", arguments.work, KIT_MESSAGES)
 
     # Each run shifts every fourth chain, which cuts the switching per run and lets the runs
