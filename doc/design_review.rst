@@ -317,7 +317,7 @@ sign-off configuration before any swap was made.
        run beside the sign-off of release 1.1 (about 21 GB of a 48 GB
        machine). The two sign-off commands take a lock in turn. The release
        run follows on the same build folder.
-     - the clean ``make signoff`` of the three levels in run eco2-2, with the
+     - the clean ``make signoff`` of the three levels in run eco2-3, with the
        times of each step
    * - L2
      - A 40% cut of the standard cells' leakage needs about half of the SLVT

@@ -97,6 +97,91 @@ release 1.0's views times again with these.
    :start-after: .. begin hold-margin
    :end-before: .. end hold-margin
 
+Release 1.2
+-----------
+
+Release 1.2 is signed off (sign-off 17 at ``eja_eco2``, run eco2-3, commit
+81f6e8a; see the README for the release run). Its views are made by ``make
+eco2-views`` under ``build/eco2/flow/views/``, with the same files and names
+as release 1.1's. The ECO changes only the threshold-voltage flavour of
+21,034 of release 1.1's cells in place. The flavours share footprint, pins
+and pin shapes, and the sign-off's frozen check found the ports, pins, pin
+order, outline, placement, clock tree, logic and every wire and via of M1
+to M9 unchanged against release 1.1's final database. In run eco2-3,
+``scripts/compare_views.py`` found release 1.2's abstract LEF identical to
+release 1.1's, so a parent's floorplan, pin plan and power grid stay as they
+are. Its SPEF files differ from 1.1's in 76,217 lines each; with the cell
+name after ``*D`` on each connection line left out, ``diff`` found them equal
+(a comparison run by hand on run eco2-3's views), so the parasitics are
+1.1's and only the named cell flavours differ. The Liberty models,
+netlists, GDS and power figures change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Function, registers, ``ID``
+     - release 1.1's
+     - unchanged (0x454A4102)
+   * - Cells by flavour (90,466 without taps, fill and macros)
+     - SLVT 17,247, LVT 17,862, RVT 55,357
+     - SLVT 4,291, LVT 18,559, RVT 67,616
+   * - Leakage at TT in the workload (sign-off)
+     - 0.870 mW (sign-off 13)
+     - 0.641 mW (sign-off 17)
+   * - Standard cells' leakage, state-independent estimate from the kit's
+       Liberty, SS (100 C) / TT / FF (0 C)
+     - 2.590 / 0.385 / 0.243 mW
+     - 1.092 / 0.137 / 0.083 mW (57.8%, 64.5% and 65.7% less)
+   * - The four macros' leakage
+     - 0.516 mW at TT (Liberty, typical view only); unknown at SS and FF
+     - the same
+   * - Power (workload, 1.0 GHz, TT)
+     - 49.86 mW (sign-off 13)
+     - 49.49 mW (sign-off 17), of which 35.3 mW the four macros and 7.40 mW
+       clock
+   * - Slack inside the block
+     - setup +4.0 ps at SS, hold +5.6 ps at FF
+     - setup +4.2 ps at SS, hold +6.5 ps at FF in both modes (sign-off 17)
+
+The chip's leakage budget is set at the hot corner, where only the standard
+cells' share is known: four copies leak about 4.4 mW of cell leakage at SS
+by the Liberty estimate (10.4 mW for release 1.1), plus the macros'
+unknown share.
+
+Many port registers and the gates beside the ports are now LVT or RVT, so
+the models' arcs move more than in release 1.1: at SS the clock-to-output
+of ``s_axis_tready`` grows from 451 to 520 ps and that of the east outputs
+from 378-431 to 391-467 ps, and the setup arcs at the west inputs from
+-120..-34 to -90..-8 ps, while the hold arcs fall. Every port budget of the
+functional constraints is still met (sign-off 17), but a parent that
+closed its paths to the block on release 1.1's models times them again
+with these. The hold margin that a parent timed against the models keeps
+grows from 55 to 61 ps at SS (43 to 45 at TT, 35 to 37 at FF). The clock
+insertion delay is within 0.1 ps of release 1.1's.
+
+.. include:: integration_figures_eco2.rst
+   :start-after: .. begin insertion
+   :end-before: .. end insertion
+
+.. include:: integration_figures_eco2.rst
+   :start-after: .. begin arcs
+   :end-before: .. end arcs
+
+.. include:: integration_figures_eco2.rst
+   :start-after: .. begin hold-excess
+   :end-before: .. end hold-excess
+
+.. include:: integration_figures_eco2.rst
+   :start-after: .. begin setup-excess
+   :end-before: .. end setup-excess
+
+.. include:: integration_figures_eco2.rst
+   :start-after: .. begin hold-margin
+   :end-before: .. end hold-margin
+
 Outline and orientation
 -----------------------
 

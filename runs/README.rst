@@ -245,3 +245,30 @@ uncertainty in.
      - 0
      - router: 0 after each route; signoff-12 at eja: SIGNOFF PASS, 28 passed; signoff-13 at eja_eco1: SIGNOFF PASS, 29 passed; release run signoff-14: SIGNOFF PASS, 30 passed
      - 12,630 (cells), 58.2% with taps and macros
+   * - `census-1 <census-1.rst>`_
+     - a9c7366's census on release 1.1's final database from run eco1-5 (f78a378)
+     - read-only census of leakage against slack, before any swap
+     - +4.0 at SS (release 1.1)
+     - 0.0
+     - +5.6 at FF (release 1.1)
+     - 0
+     - not run (read-only)
+     - 12,630 (cells)
+   * - `eco2-1 <eco2-1.rst>`_
+     - working copy, scripts as at a9c7366, on release 1.1's final database from run eco1-5
+     - five development runs of the swap stage; the last one's guard band checks and a partial sign-off (frozen, power)
+     - +4.2 at SS after the swaps
+     - 0.0
+     - +6.5 at FF (shift +9.0)
+     - 0
+     - no wire changed (frozen check)
+     - 12,630 (cells)
+   * - `eco2-3 <eco2-3.rst>`_, `signoff-15 <signoff-15.rst>`_, `signoff-16 <signoff-16.rst>`_, `signoff-17 <signoff-17.rst>`_, `signoff-18 <signoff-18.rst>`_
+     - 81f6e8a, clean checkout, empty build folder
+     - ``make signoff``: releases 1.0 and 1.1 built and signed off, the ECO 2 stage beside 1.1's sign-off, release 1.2 signed off; own checks of 1.2's netlist could not run (RVT flip-flop models), run again by hand with the fix; then the release run of release 1.2
+     - release 1.0 +5.6, 1.1 +4.0, 1.2 +4.2 at SS
+     - 0.0
+     - release 1.0 +5.0, 1.1 +5.6, 1.2 +6.5 at FF
+     - 0
+     - router 0 after each route; signoff-15 at eja: SIGNOFF PASS, 28 passed; signoff-16 at eja_eco1: SIGNOFF PASS, 29 passed; signoff-17 at eja_eco2: SIGNOFF PASS, 29 passed; release run signoff-18: SIGNOFF PASS, 30 passed
+     - 12,630 (cells), 58.2% with taps and macros

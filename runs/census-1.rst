@@ -12,6 +12,11 @@ leakage at TT and the leakage that one step up in threshold voltage saves at
 TT and SS. Leakage is the state-independent figure of the kit's Liberty
 (``scripts/leakage_report.py --table``).
 
+Run eco2-3 made the census again, as the first step of its ECO 2 stage,
+on release 1.1 built from an empty folder in a clean checkout of commit
+81f6e8a, and its figures below equal this run's line for line (its report
+also lists the RVT cells by setup bin).
+
 Cells that are not swapped, each found by query:
 
 .. code-block:: text

@@ -6,7 +6,7 @@ The swap stage was developed on release 1.1's final database from run eco1-5
 a session of its own with 4 or 6 threads. The scripts as they ended are
 those of commit a9c7366. Five swap runs were made, each after a change that
 the one before showed to be needed. No database of these runs is part of a
-release; run eco2-2 builds release 1.2 from a clean checkout.
+release; run eco2-3 builds release 1.2 from a clean checkout.
 
 What each run showed
 --------------------
@@ -96,4 +96,4 @@ a database with 200 swaps passed ``equiv`` as well. The leakage report gave
 the cells' estimated cut as 57.8% at SS, 64.5% at TT and 65.7% at FF.
 
 Not done in this run: the rest of the sign-off, views and own checks. Run
-eco2-2 does them from a clean checkout.
+eco2-3 does them from a clean checkout.

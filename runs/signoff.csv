@@ -34,3 +34,21 @@ eja_eco1,setup_slack_ns,0.004045
 eja_eco1,synth_cells,85326
 eja_eco1,timed_endpoints,34334
 eja_eco1,wire_length_um,577673
+eja_eco2,bench_cdr_latency_cycles,14
+eja_eco2,bench_symbols_per_cycle,7.9702
+eja_eco2,bench_symbols_per_cycle_n127,7.8992
+eja_eco2,bench_symbols_per_cycle_n33,7.9012
+eja_eco2,bench_symbols_per_cycle_n46,7.9092
+eja_eco2,cell_area_um2,12630.2
+eja_eco2,core_area_um2,41146.1
+eja_eco2,die_area_um2,42965.9
+eja_eco2,excepted_endpoints,700
+eja_eco2,exceptions,22
+eja_eco2,hold_slack_ns,0.006452
+eja_eco2,max_delays_ns,11
+eja_eco2,period_ns,1
+eja_eco2,power_mw,49.4859
+eja_eco2,setup_slack_ns,0.004197
+eja_eco2,synth_cells,85326
+eja_eco2,timed_endpoints,34334
+eja_eco2,wire_length_um,577673

@@ -39,10 +39,12 @@ SIGNOFF PASS (29 checks, the record check comparing every figure with
 file named a tag for release 1.0 that was never part of the repository.
 
 Release 1.1 is signed off: the design, ECO patches, constraints and flow of
-commit f78a378. The commits after it up to this file's add only run records,
-documents and a proof (`make eco1-clipped-proof`, whose target is the only
-change to the Makefile and `flow/eco1.mk`), and change no design, patch,
-constraint, flow script or sign-off configuration. Run eco1-5 (`runs/eco1-5.rst`) is `make signoff
+commit f78a378. The commits after it up to commit 2f71f67 add only run
+records, documents and a proof (`make eco1-clipped-proof`, whose target is
+the only change to the Makefile and `flow/eco1.mk`), and change no design,
+patch, constraint, flow script or sign-off configuration. The later commits
+add release 1.2's ECO 2 stage and its files; of release 1.1's, they change
+only the recipe of `make signoff-eco1`, which now takes the sign-off lock. Run eco1-5 (`runs/eco1-5.rst`) is `make signoff
 SIGNOFF_ARGS=--record` from an empty build folder, in a clean checkout of
 commit f78a378 beside the specification's limits. It built release 1.0
 again and signed it off at `eja` (signoff-12, `runs/signoff-12.rst`: SIGNOFF
@@ -54,6 +56,55 @@ final designs. The release run on the same result, signoff-14 (`signoff run
 signoff/eja_eco1.toml --release`, `runs/signoff-14.rst`), ended
 SIGNOFF PASS (30 checks, the record check comparing its 20 figures with
 `runs/signoff.csv`).
+
+Release 1.2 is signed off: the design, constraints, flow and sign-off
+configuration of commit 81f6e8a, whose design, ECO stages and sign-off
+configuration are those of commit a9c7366 (81f6e8a changed only the recipe
+of CI's function check and documents). Run eco2-3 (`runs/eco2-3.rst`) is
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder, in a clean
+checkout of commit 81f6e8a beside the specification's limits. It built and
+signed off release 1.0 at `eja` (signoff-15, `runs/signoff-15.rst`: SIGNOFF
+PASS, 28 checks), release 1.1 at `eja_eco1` (signoff-16,
+`runs/signoff-16.rst`: SIGNOFF PASS, 29 checks) and release 1.2 at
+`eja_eco2` in both modes at SS, TT and FF (signoff-17, `runs/signoff-17.rst`:
+SIGNOFF PASS, 29 checks, lock compared). The figures that `--record` wrote
+for `eja` and `eja_eco1` equal the recorded ones. The release run on the
+same result, signoff-18 (`signoff run signoff/eja_eco2.toml --release`,
+`runs/signoff-18.rst`), ended SIGNOFF PASS (30 checks, the record check comparing its 20 figures with `runs/signoff.csv`). The project's own checks passed on the
+final designs of 1.0 and 1.1 in that run; on 1.2's, the floorplan check and
+the RTL four-state simulation passed, but the scan shift and the netlist
+four-state simulation could not run, because their cell models gave the
+race delay only to LVT and SLVT flip-flops and the swaps made flip-flops
+RVT, so `make signoff` ended with an error after every sign-off had passed.
+Commit 7cc70eb gives every flip-flop the delay, and both checks, run by
+hand with it on run eco2-3's build folder, passed (scan shift: 16 of 16
+chains; four-state simulation of the final netlist: pass) after their runs
+that must fail had failed as they must (see Open items).
+
+Release 1.2 lowers the block's leakage without touching its function or its
+wires. The chip carries four copies and sets its leakage budget at the hot
+corner, and release 1.1's standard cells leaked about 0.39 mW at TT by the
+kit's Liberty, 85% of it in SLVT cells (run census-1, `runs/census-1.rst`).
+The ECO 2 stage (`flow/eco2.mk`) reads release 1.1's final database and its
+extracted SPEF and swaps cells in place to the next higher threshold
+voltage, in two passes (SLVT to LVT, then LVT to RVT), most leakage saved
+first, in batches of 500. After each batch it times the whole design in
+mode `func` at SS (setup) and FF (hold) with the sign-off's derates,
+uncertainty and port budgets, and undoes the swaps on the path, the clock
+nets and the nets' loads of every endpoint that fell below its guard band:
+setup at least 10 ps at SS and hold at least 5 ps at FF, or the endpoint's
+slack in 1.1 where that was lower. The flavours of a cell share footprint
+and pins, so no cell moves and no wire changes: the sign-off's frozen check
+compares ports, pins, pin order, outline, placement, clock tree, logic and
+every wire and via of M1 to M9 with 1.1's final database. The swapped
+database is then checked in both modes at SS, TT and FF, beside the same
+check on a copy whose worst path was slowed, which must fail. The clock
+network, clock gates, synchronizers, taps, fill and macros are not swapped,
+nor the 144 registers on the clock nets of the nine endpoints that 1.1 left
+below the guard band. 21,034 cells changed flavour; SLVT fell from 19.1% to
+4.7% of the cells. Ports, function, registers and `ID` (0x454A4102) are
+release 1.1's, and so are the abstract LEF and the parasitics (EJA
+integration notes, section Release 1.2).
 
 1.1 adds the read-only register `TE_CLIPPED` at 0x0014 (the number of
 symbols of the last accumulation whose timing error is clipped at +127 or
@@ -136,12 +187,79 @@ a row names another run.
 | Power (workload, 1.0 GHz, TT) | reported | 49.86 mW (release 1.0: 49.79 mW) | signoff-13, f78a378 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared; release run: SIGNOFF PASS, 30 checks, record compared | signoff-13, signoff-14, f78a378 |
 
+Release 1.2 (ECO 2) figures come from run eco2-3 (`runs/eco2-3.rst`) at
+commit 81f6e8a and its sign-off, signoff-17 (`runs/signoff-17.rst`), unless
+a row names another run. The function, bench and mutants are release 1.1's,
+since the design and bench are 1.1's; signoff-17 ran them again.
+
+| Item | Target | Measured | Run, commit |
+|---|---|---|---|
+| Census before any swap | the goal stands unless less is reachable within the guard band | bound 323.5 uW of 385.3 uW at TT (84%) with at least 10 ps setup and 5 ps hold through each cell; goal kept | census-1 on f78a378's database; eco2-3 equal, 81f6e8a |
+| Leakage at TT (sign-off, workload states) | at most 0.73 mW (cells at least 40% below 1.1) | 0.641 mW (1.1: 0.870) | signoff-17, 81f6e8a |
+| Standard cells' leakage, Liberty estimate, SS / TT / FF | reported beside the TT goal | 2.590 to 1.092 mW at SS (57.8% less), 0.385 to 0.137 mW at TT (64.5%), 0.243 to 0.083 mW at FF (65.7%); macros 0.516 mW at TT, unknown at SS and FF | eco2-3, `scripts/leakage_report.py`, 81f6e8a |
+| Power (workload, 1.0 GHz, TT) | at most 49.86 mW (1.1's) | 49.49 mW | signoff-17, 81f6e8a |
+| Cells added, removed, moved; nets rerouted | 0 | 0, 0, 0; 0 (21,034 resized) | signoff-17, 81f6e8a |
+| Frozen ports, pins, pin order, outline, placement, clock tree, logic, M1 to M9 and vias | unchanged | unchanged (24 of 24 items) | signoff-17, 81f6e8a |
+| Swaps | two passes, guard band kept | SLVT to LVT 12,956 kept (5,458 undone); LVT to RVT 12,259 kept (9,946 undone) | eco2-3, 81f6e8a |
+| Vt share of 90,466 cells | SLVT at most 35% | SLVT 4.7%, LVT 20.5%, RVT 74.7% (1.1: 19.1%, 19.7%, 61.2%) | eco2-3, 81f6e8a |
+| Guard band, both modes | setup at SS at least 10 ps or 1.1's slack, hold at FF at least 5 ps or 1.1's | every endpoint at its floor; 8 endpoints below 10 ps setup, each at or above its 1.1 slack (1.1: 9); fails as it must on a slowed copy | eco2-3, 81f6e8a |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | +4.2 ps (1.1: +4.0 ps) | signoff-17, 81f6e8a |
+| Hold, FF, extracted, both modes | no negative slack | +6.5 ps (1.1: +5.6 ps) | signoff-17, 81f6e8a |
+| Slew, capacitance, clock slew, port skew | within the limits | none over; clock slew 57.0 ps, port skew 20.0 ps | signoff-17, 81f6e8a |
+| Equivalence with 1.1's synthesized netlist, RTL match | pass | pass | signoff-17, 81f6e8a |
+| Routing, DRC, LVS, IR drop | as 1.1 | pass; 1.10% on VDD | signoff-17, 81f6e8a |
+| Scan shift and four-state simulation of the final netlist | pass, each after runs that must fail | could not run in eco2-3 (RVT flip-flops); by hand with the fixed models: both passed (scan shift: 16 of 16 chains; four-state simulation of the final netlist: pass), after their runs that must fail had failed as they must | eco2-3, 81f6e8a; by hand with 7cc70eb's scripts |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared; release run: SIGNOFF PASS, 30 checks, record compared | signoff-17, signoff-18, 81f6e8a |
+
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 first estimate of about 50,000. Six lanes would be nearer that estimate but
 cannot meet the throughput target, so the design stays at 8 lanes
 (`runs/trial-synthesis-lanes.rst`).
 
 ## Open items
+
+Release 1.2:
+
+- The scan shift and the four-state simulation of 1.2's final netlist could
+  not run in run eco2-3: the simulations' cell models gave the race delay on
+  a flip-flop's output only to LVT and SLVT cells and stopped on an RVT one,
+  which releases 1.0 and 1.1 did not have. `scripts/gate_sim.py` now renames
+  the kit's sequential models in a copy and gives every flip-flop, RVT too,
+  the delay. Both checks, each with its runs that must fail, were run by hand
+  with the fixed scripts on eco2-3's build folder: both passed (scan shift: 16 of 16 chains; four-state simulation of the final netlist: pass), after their runs that must fail had failed as they must. A clean `make
+  signoff` with the fix has not been run.
+- Misses that the stage cannot explain: during the swaps some endpoints fall
+  below their floor by 0.001 to 0.04 ps with no swap of the batch on their
+  path, on their clock nets up to the port, or among the loads of their nets
+  (424 entries in run eco2-3). `make eco2-probe` puts each of those paths
+  beside the same path in release 1.1: in the first miss, the first changed
+  value is the output slew of an XNOR on the path whose load and arc delay
+  are unchanged, which fits OpenSTA's worst slew over all of a pin's arcs,
+  so a swap in the cone of the gate's other input can slow the path. That
+  is the likely cause and is not proved (`runs/eco2-3.rst`, section The
+  probe of the unexplained misses). The stage undoes a quarter of the batch
+  at a time, least leakage first, until the miss is gone, and tries those
+  cells once more at the end of the pass, so the guard band holds, but some
+  cells may be undone that did not need it.
+- Pass 2 tries LVT to RVT only on cells with at least 30 ps of setup slack
+  through them (`ECO2_PASS2_SLACK_PS`), since the census puts less than 1%
+  of LVT leakage on cells with 10 to 30 ps and their swaps took most of the
+  undo rounds in run eco2-1. Those cells stay LVT.
+- The 144 registers on the clock nets of the nine endpoints that release 1.1
+  left below the setup guard band are not swapped (`clock_of_critical` in
+  `reports/eco2_swaps.txt`), since those endpoints have no slack to give.
+- `flow/eco2_finish.tcl` repeats the lines of `flow/finish.tcl` that write
+  the DEF and netlists instead of sharing them: moving them into a shared
+  file would change the inputs of release 1.0's final stage, and with them
+  the stamp that decides whether release 1.0 is rebuilt.
+- The macros have a typical view only, so the block's leakage at SS and FF
+  is known for the standard cells alone, as estimates from the kit's
+  Liberty without signal states. At SS the cells' cut is 57.8%, against
+  64.5% at TT.
+- The clean run took longer than planned: the routes of releases 1.0 and
+  1.1 ran about a third slower on this machine than in run eco1-5, and the
+  run reached the end of sign-off 17 after 5 h 46 min.
+- Mutants: as in release 1.1 (same design and bench).
 
 Release 1.1:
 
@@ -246,8 +364,8 @@ Release 1.0:
 | `eco/` | patches of release 1.1 (ECO 1) to the RTL, testbench and `design.json` of release 1.0, applied by make to a copy under `build/eco1/src`; release 1.2 keeps 1.1's design |
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, the ECO stage of release 1.1 (`flow/eco1.mk`) and the leakage ECO of release 1.2 (`flow/eco2.mk`: census, threshold-voltage swaps, guard band checks) |
-| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, proofs of the surviving mutants and of release 1.1's counts at done, leakage report by corner and flavour, comparison of two releases' views, layout picture, sign-off run summary, integration figures |
+| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, the ECO stage of release 1.1 (`flow/eco1.mk`) and the leakage ECO of release 1.2 (`flow/eco2.mk`: census, threshold-voltage swaps, guard band checks, and `make eco2-probe` of the swaps' unexplained misses) |
+| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, proofs of the surviving mutants and of release 1.1's counts at done, leakage report by corner and flavour, comparison of two releases' views, the probe's comparison of paths with release 1.1, layout picture, sign-off run summary, integration figures |
 | `signoff/` | sign-off configuration, the specification's limits, and `pending` (open sign-off items) |
 | `runs/` | table of runs and their records |
 
@@ -260,7 +378,7 @@ make test
 It runs, side by side on the cores that it is given, the model's unit tests,
 the testbench, mutants and coverage of releases 1.0 and 1.1 through the
 sign-off command (one run a release; release 1.2 has 1.1's design and bench,
-so 1.1's run serves it and only its lock is compared), the RTL four-state
+so 1.1's run serves it, and only its lock and design check run), the RTL four-state
 simulation of each design, the proofs of the surviving mutants and of release
 1.1's counts at done, the leakage report's run on a netlist that must fail,
 and the flow from synthesis through
@@ -271,8 +389,9 @@ constraints and taps on the placed database. `.ci/run` installs what it
 needs and calls it. From a clean clone with an empty HOME it took 7 min 23 s
 on the idle machine at commit 4137fab, 14 min 16 s at commit f3d241f on
 5 cores beside a routing run, 8 min 21 s at commit 622eb40 on 9 cores
-beside release 1.0's flow, and 5 min 52 s on the idle machine at commit
-ea1b621.
+beside release 1.0's flow, 5 min 52 s on the idle machine at commit
+ea1b621, and 9 min 36 s at commit 7cc70eb on 9 cores beside release 1.2's
+release run.
 
 `make signoff` builds release 1.0 through every stage to GDS and signs it
 off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
