@@ -169,7 +169,10 @@ upstream may insert bubbles at any time, and they do not change any result.
 
 After the beat with ``s_axis_tlast``, at most one more beat is taken. It is
 held as beat 0 of the next record, and ``s_axis_tready`` stays low until the
-current record has drained into the output register. While the core is in
+current record has drained into the output register. A record starts when its
+group 0 enters the pipeline, once the beats that group needs are taken and,
+for a held first beat, the record before has drained. Its settings, and the
+pattern of an armed averager, are taken at that edge. While the core is in
 reset ``s_axis_tready`` is low, and the first beat taken after a core reset is
 beat 0 of a new record.
 
@@ -246,7 +249,7 @@ in the value of ``ID`` and in the register ``TE_CLIPPED``.
    * - 0x0008
      - ``CONTROL``
      - WO
-     - [0] ``ARM``: write 1 to arm the averager (clears ``DONE``, ``AVG_COUNT`` and ``TE_CLIPPED``)
+     - [0] ``ARM``: write 1 to arm the averager (clears ``DONE``, ``AVG_COUNT`` and ``TE_CLIPPED``). A write with ``ARM`` 0 has no effect and no error response.
      - 0
    * - 0x000C
      - ``APPLY``
@@ -357,9 +360,9 @@ Accesses that meet
      - Error response, no effect.
    * - Write of a setting in the cycle in which a record starts
      - The order is free. The new value may or may not be part of the settings of the record.
-   * - ``CONTROL.ARM`` during a record
+   * - ``CONTROL.ARM`` after a record has started
      - The averager starts at the next record start.
-   * - ``CONTROL.ARM`` while the first beat of a record is being taken
+   * - ``CONTROL.ARM`` in the cycle in which a record starts
      - The order is free. The averager starts at this record or at the next one. Software arms it before it sends the record.
    * - ``CONTROL.ARM`` while ``ARMED`` or ``ACCUMULATING``
      - Error response, no effect.
@@ -391,11 +394,11 @@ Resets
    * - APB access while the core is in reset
      - Completes at once (one wait state at most) with an error response and no effect.
    * - APB access pending when ``core_rst_n`` falls
-     - Completes with an error response. A write that had already reached the core is undone by the reset.
+     - Completes with an error response, unless the core answered it before its reset took effect (within three ``core_clk`` cycles of the fall). Such an access completes normally. A write that had already reached the core is undone by the reset.
    * - APB access in the first ``pclk`` cycle after ``core_rst_n`` rises
      - Error response, no effect. The bridge still holds the core reset notice until its handshake with the core ends, which takes several ``pclk`` cycles.
    * - Core reset shorter than a ``pclk`` period
-     - Seen by the bridge all the same, because the core holds the notice until the bridge answers it. A pending access ends with an error response, and a pending write has no effect.
+     - Seen by the bridge all the same, because the core holds the notice until the bridge answers it. A pending access ends as one pending when ``core_rst_n`` falls.
    * - ``presetn`` low
      - The bridge is reset, ``apb_pready`` and ``apb_pslverr`` are low. The core keeps running, including any record in progress and the counts of an accumulation.
    * - APB access pending when ``presetn`` falls

@@ -402,7 +402,7 @@ Timing detector and loop
 
 The Mueller-Muller detector works on the CTLE output, delayed to line up with
 the decisions, so that FFE adaptation can neither move nor remove its lock
-point:
+point while the decisions are right:
 
 .. code-block:: text
 
@@ -443,6 +443,11 @@ loop.
 A positive ``e`` means the symbols were sampled early. For a symmetric pulse
 ``p``, ``E[e] = p(T + tau) - p(tau - T)``, which is negative when the sampling
 instant ``tau`` is late. The loop therefore adds ``prop`` to the phase.
+
+The detector is decision-directed, so the loop locks only while most
+decisions are right. Software starts it with ``PHASE_INIT`` within about a
+quarter UI of the eye centre and a CTLE entry that leaves a small first
+post-cursor in ``z``. From other starts lock is not guaranteed.
 
 Timing error in 1/256 UI
 ------------------------
@@ -648,7 +653,9 @@ CDR loop latency
 
 The loop latency is counted from the edge at which a beat is accepted to the
 edge at which the phase register holds the first update caused by the latest
-of its samples. It must not exceed 16 cycles.
+of its samples. It must not exceed 16 cycles. The bound applies to every beat
+of a record while ``s_axis`` runs at full rate and ``m_axis_tready`` is high,
+except a first beat held during the drain of the record before.
 
 Take beat ``A``, accepted at edge 0, and its last sample ``16A + 15``. The
 first symbol that uses this sample, say symbol ``j``, is the first with
@@ -687,7 +694,8 @@ registered and predicts the room in the window for the next cycle, to avoid
 halving the rate of a full-rate input. The pipeline fill of 12 cycles and the
 drain cost a record of ``n`` groups about ``12 / n`` of its rate. The bound of
 7.8 symbols per cycle therefore holds for records of more than about 600 groups
-at offsets up to 1,000 ppm.
+at offsets up to 1,000 ppm. At ``L`` lanes one group of ``L`` symbols is taken
+per cycle, and the bound becomes ``7.8 L / 8`` (5.85 at six lanes).
 
 Clocks and resets
 -----------------

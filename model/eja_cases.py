@@ -55,6 +55,13 @@ for _n in range(16):
     SETTING_REGISTERS[CTLE_TABLE + 4 * _n] = (0xFFFFFFFF, 0x00000040)
 
 
+def applied_by(address, load_taps):
+    """True for a setting register whose value an apply loads."""
+    if FFE_TAP <= address < FFE_TAP + 4 * FFE_TAPS:
+        return load_taps
+    return address in SETTING_REGISTERS and address not in (PATTERN, PHASE_INIT, FREQ_INIT)
+
+
 class CaseError(Exception):
     """A script whose outcome the specification does not fix, or a bad file."""
 
@@ -212,9 +219,9 @@ class Device:
 
     A record starts at the B command that queues its first beat and takes the
     register values of that moment. A write or APPLY after that B and before
-    the next WAIT or record start lands during that record. Anything whose
-    outcome would depend on timing that the script does not fix raises
-    CaseError.
+    the next WAIT or record start lands during that record, ahead of the group
+    of an apply that loads in it. Anything whose outcome would depend on
+    timing that the script does not fix raises CaseError.
     """
 
     def __init__(self, beats, lanes=8, release=RELEASES[0]):
@@ -242,6 +249,7 @@ class Device:
         self.open = []
         self.current = None
         self.waiting_applies = []
+        self.loaded_apply = None
         self.in_flight = False
         self.outputs = []
         self.traces = []
@@ -276,13 +284,19 @@ class Device:
             start, end = self.records[entry["index"]]
             if end > self.queued:
                 raise CaseError(f"record {entry['index']} is not complete where its result is needed")
-            trace = self.model.run_record(self.record_samples(entry["index"]), entry["settings"], entry["applies"])
+            settings = self.registers.settings()
+            applies = [Apply(group, settings, load_taps) for group, load_taps in entry["applies"]]
+            trace = self.model.run_record(self.record_samples(entry["index"]), entry["settings"], applies)
             trace.first_beat = start
             self.output_offsets.append(len(self.outputs))
             self.outputs.extend(trace.output_words())
             self.traces.append(trace)
             self.lms_state = trace.lms_final
-            self.waiting_applies = trace.unused_applies + self.waiting_applies
+            unused = [(item.group, item.load_taps) for item in trace.unused_applies]
+            self.waiting_applies = unused + self.waiting_applies
+            loaded = [item for item in applies if item not in trace.unused_applies]
+            if loaded:
+                self.loaded_apply = loaded[0]
             if entry["pattern"]:
                 self.avg_count = self.averager.accumulate(trace, *entry["pattern"])
                 self.te_clipped = Averager.clipped(trace, self.avg_count)
@@ -322,12 +336,17 @@ class Device:
             if group < 12:
                 return False
             self.registers.apply_word = data & (APPLY_GROUP_MASK | APPLY_LOAD_TAPS | APPLY_IMMEDIATE)
-            item = Apply(group, self.registers.settings(), bool(data & APPLY_LOAD_TAPS))
+            request = (group, bool(data & APPLY_LOAD_TAPS))
             if self.in_flight and self.current:
-                self.current["applies"].append(item)
+                self.current["applies"].append(request)
             else:
-                self.waiting_applies.append(item)
+                self.waiting_applies.append(request)
             return True
+        if self.loaded_apply and applied_by(address, self.loaded_apply.load_taps):
+            raise CaseError(
+                f"write of {address:04x} can land before or after group {self.loaded_apply.group}"
+                " of the record before, where an apply loads the registers"
+            )
         return self.registers.write(address, data)
 
     def read(self, address):
@@ -397,6 +416,7 @@ class Device:
                 raise CaseError("WAIT in the middle of a record")
             self.finish_records()
             self.in_flight = False
+            self.loaded_apply = None
             return command
         if kind == "STALL":
             return command

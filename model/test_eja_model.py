@@ -359,6 +359,51 @@ def test_device_refuses_timing_dependent_reads():
     assert device.execute(("R", rc.ID, None))[2] == rc.ID_VALUES["1.0"]
 
 
+def short_and_long_records():
+    return mc.capture(prbs13q(200), 10, seed=11), mc.capture(prbs13q(1000), 100, seed=10)
+
+
+def configured_device(settings, records):
+    device = rc.Device([beat for samples in records for beat in rc.pack_beats(samples)])
+    for address, word in rc.encode_settings(settings):
+        device.execute(("W", address, word))
+    return device
+
+
+APPLY_40 = ("W", rc.APPLY, 40)
+DFE_WRITE = ("W", rc.DFE_TAP, -20 & 0xFF)
+SHORT, LONG, WAIT = ("B", 10, None), ("B", 100, None), ("WAIT", None, None)
+
+
+@pytest.mark.parametrize("commands", [
+    # apply during the record, before it, and carried over from a record too short for group 40
+    [SHORT, WAIT, LONG, APPLY_40, DFE_WRITE, WAIT],
+    [SHORT, WAIT, APPLY_40, LONG, DFE_WRITE, WAIT],
+    [SHORT, APPLY_40, WAIT, LONG, DFE_WRITE, WAIT],
+])
+def test_apply_loads_the_registers_of_its_group(commands):
+    start = mc.nominal_settings()
+    short, long = short_and_long_records()
+    device = configured_device(start, [short, long])
+    for command in commands:
+        device.execute(command)
+    expected = EjaModel().run_record(long, start, [Apply(40, start.with_changes(dfe_tap=-20))])
+    assert expected.output_words() != EjaModel().run_record(long, start, [Apply(40, start)]).output_words()
+    assert device.outputs[device.output_offsets[1]:] == expected.output_words()
+
+
+def test_device_refuses_a_setting_that_may_meet_the_group_of_an_apply():
+    # the long record may not have reached group 40 when the short one is queued behind it
+    short, long = short_and_long_records()
+    device = configured_device(mc.nominal_settings(), [long, short])
+    for command in (LONG, APPLY_40, SHORT):
+        device.execute(command)
+    with pytest.raises(rc.CaseError):
+        device.execute(DFE_WRITE)
+    device.execute(WAIT)
+    assert device.execute(DFE_WRITE)
+
+
 # Case files
 
 @pytest.mark.parametrize("release", em.RELEASES)
