@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/eja.toml
 SIGNOFF_CORES ?= 6
 
 .PHONY: all test test-function test-flow model-test cases bench mutants coverage early-ci
-.PHONY: function-checks function-checks-eco1 four-state-rtl four-state-rtl-eco1 mutant-proof leakage-report-check
+.PHONY: function-checks function-checks-eco1 function-checks-eco3 four-state-rtl four-state-rtl-eco1 four-state-rtl-eco3 mutant-proof leakage-report-check
 .PHONY: signoff own-checks own-checks-eco1 own-checks-eco2 scan-shift four-state-netlist floorplan-final
 
 all: test
@@ -21,8 +21,8 @@ TEST_FUNCTION_CORES = $(shell cores=$$(nproc); echo $$(( cores / 3 > 2 ? cores /
 test:
 	$(MAKE) -j FLOW_CPUS=$(TEST_CPUS) FUNCTION_CORES=$(TEST_FUNCTION_CORES) model-test test-function test-flow
 
-test-function: function-checks function-checks-eco1 function-checks-eco2 four-state-rtl four-state-rtl-eco1 \
-  mutant-proof eco1-clipped-proof leakage-report-check
+test-function: function-checks function-checks-eco1 function-checks-eco2 function-checks-eco3 four-state-rtl \
+  four-state-rtl-eco1 four-state-rtl-eco3 mutant-proof eco1-clipped-proof leakage-report-check latency-bound
 
 test-flow: ci-flow early-ci
 
@@ -62,8 +62,9 @@ early-ci: ci-flow
 include flow/flow.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 
-# Levels: release 1.0, its ECO 1 (release 1.1) and ECO 2 on that (release 1.2). CHECK_LEVEL picks
+# Levels: release 1.0, its ECO 1 (release 1.1), ECO 2 on that (release 1.2) and ECO 3 on 1.2 (release 1.3). CHECK_LEVEL picks
 # the level of the function and own checks.
 CHECK_LEVEL ?= eja
 
@@ -88,13 +89,20 @@ eja_eco2_rtl_checks = $(eja_eco2_flow)/checks
 eja_eco2_id = $(eja_eco1_id)
 eja_eco2_other_id = $(eja_id)
 
+eja_eco3_config = $(ECO3_CONFIG)
+eja_eco3_flow = $(ECO3_FLOW)
+eja_eco3_design = $(ECO3_DESIGN)
+eja_eco3_rtl_checks = $(eja_eco3_flow)/checks
+eja_eco3_id = $(eja_eco1_id)
+eja_eco3_other_id = $(eja_id)
+
 LEVEL_CONFIG = $($(CHECK_LEVEL)_config)
 LEVEL_FLOW = $($(CHECK_LEVEL)_flow)
 LEVEL_DESIGN = $($(CHECK_LEVEL)_design)
 LEVEL_ID = $($(CHECK_LEVEL)_id)
 OTHER_ID = $($(CHECK_LEVEL)_other_id)
 ifeq ($(LEVEL_ID),)
-$(error CHECK_LEVEL is $(CHECK_LEVEL), which is none of eja, eja_eco1 and eja_eco2)
+$(error CHECK_LEVEL is $(CHECK_LEVEL), which is none of eja, eja_eco1, eja_eco2 and eja_eco3)
 endif
 
 # Bench, mutants and coverage of a level in one run of the sign-off command, which gives its
@@ -107,6 +115,9 @@ function-checks: $(LEVEL_DESIGN)
 
 function-checks-eco1: $(ECO1_DESIGN)
 	$(MAKE) CHECK_LEVEL=eja_eco1 function-checks
+
+function-checks-eco3: $(ECO3_DESIGN)
+	$(MAKE) CHECK_LEVEL=eja_eco3 function-checks
 
 # Release 1.2 has release 1.1's design and bench, so the function run of eja_eco1 serves it, and
 # only its lock and design are judged here. Without the lock beside the checkout, the design
@@ -167,6 +178,9 @@ own-checks-eco2:
 
 four-state-rtl-eco1: $(ECO1_DESIGN)
 	$(MAKE) CHECK_LEVEL=eja_eco1 four-state-rtl
+
+four-state-rtl-eco3: $(ECO3_DESIGN)
+	$(MAKE) CHECK_LEVEL=eja_eco3 four-state-rtl
 
 scan-shift: $(LEVEL_FLOW)/6_final.odb
 	$(PINNED) $(PYTHON) scripts/scan_shift_sim.py --expect-fail $(FINAL_NETLIST) $(SCAN_CHAIN_REPORT) \

@@ -154,7 +154,8 @@ Ports
 
 Every output comes from a register. The inputs are registered at the edge too,
 with two exceptions. ``m_axis_tready`` steers the load enable of the output
-registers in the same cycle, as AXI4-Stream requires. ``s_axis_tvalid`` and
+registers in the same cycle, as AXI4-Stream requires, and from release 1.3 it
+also reaches the window's ready register through the output room. ``s_axis_tvalid`` and
 ``s_axis_tlast`` pass about four gates into the window's valid, ready and
 record registers, because the registered ``s_axis_tready`` must predict the
 window's room for the next cycle from the beat being taken.

@@ -92,7 +92,8 @@ The window holds the port register as its newest beat, the two beats before
 it and two more samples. Three beats alone are not enough at full rate. A
 group needs ``2L + 3`` samples around a pointer that moves by up to ``2L + 2``,
 which leaves a usable pointer range of 14 samples while one beat moves it by
-16. A registered ``s_axis_tready`` would then lose about one beat in six.
+16. A registered ``s_axis_tready`` would then lose about one beat in six. The
+rule by which the window takes a beat is given with the CDR loop latency.
 
 For the first group ``P(0) = 0``. Each later group moves on by ``2L`` samples
 plus two samples for each carry of the phase accumulator. A group therefore
@@ -671,14 +672,45 @@ most the end of beat ``A + 1``:
   ``j`` starts at ``P <= 16A + 16`` and ``gA`` at least 14 samples earlier,
   so ``gA`` needs samples up to ``16A + 19``.
 
-Either way beat ``A + 1``, accepted at edge 1 at full rate, completes ``gA``.
-``gA`` enters P1 at edge 2, or at edge 3 when the window still holds an
-earlier group, and enters P11 eleven edges later, at edge 13 or 14. A
-window-short bubble while ``gA`` is on its way adds one edge, which gives 15
-in the worst case against the bound of 16.
+Either way ``gA`` needs samples up to at most the end of beat ``A + 1``.
+
+The stall pipeline moves a group on only when another enters P1, so ``gA``
+enters P11, where the phase register takes its update, at the edge at which
+group ``gA + 11`` enters P1. The latency of beat ``A`` is therefore the time
+that the window needs to start the eleven groups after ``gA``. Each group
+takes 14, 16 or 18 samples while the input brings 16 per cycle, and two kinds
+of bubble delay the groups:
+
+* After steps of 18 the window runs short and waits for input. With steps of
+  18 only, group ``gA + 11`` needs samples up to ``16A + 10 + 11 * 18 + 18 =
+  16A + 226``, which beat ``A + 14`` brings at edge 14, so the group enters P1
+  at edge 15.
+* After steps of 14 the window fills and the input waits. An input bubble
+  after beat ``A`` delays every later beat, and with it every group that
+  needs one of them.
+
+The window judges the room for a beat together with the group that advances
+at the same edge. Whether one does is known a cycle ahead, because
+``window_ready`` and the output room are both registered. With a group, a
+beat is taken when the oldest beat can leave after that group's smallest
+step of 14 samples and the next group then starts in the oldest beat, not in
+the tail. Without a group, a beat is taken when the next group already starts
+past the oldest beat. Releases 1.0 to 1.2 take beats by the second rule
+alone, which leaves a pointer range of one beat in which both a beat can be
+taken and a group can start. A step of 14 at its bottom then stalls the input,
+a step of 18 soon after runs the window short, and the two bubbles together
+reach 19 cycles at eight lanes.
+
+The window's control has about 30 reachable states at six to eight lanes,
+few enough to search. Over every state, every sequence of carries and every
+phase offset that a phase step below one UI allows, the worst beat waits 15
+cycles at six, seven and eight lanes, against the bound of 16. The search
+(``make latency-bound``) first simulates the RTL window with random carries
+and compares its state with the searched control in every cycle.
 
 The testbench measures the figure at the ports. The model reports ``gA`` for
-each beat of the workload, and the bench takes the edge at which group ``gA``
+each beat of the workload and of a latency case whose phase starts near its
+wrap with the loop on, and the bench takes the edge at which group ``gA``
 appears on ``m_axis`` (with ``m_axis_tready`` held high) minus the edge at
 which beat ``A`` was accepted, as the output register and the phase register
 load at the same edge.

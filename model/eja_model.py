@@ -19,7 +19,7 @@ FIELDS_PER_WORD = 8
 MACROS = 4
 OUTPUT_LANES = 8
 TE_LIMITS = (127, -128)
-RELEASES = ("1.0", "1.1")
+RELEASES = ("1.0", "1.1", "1.3")
 
 
 # Number formats

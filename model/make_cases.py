@@ -112,7 +112,7 @@ class Case:
         self.name = name
         self.release = release
         self.description = description
-        if release != "1.0":
+        if release == "1.1":
             self.description = description + [
                 f"Release {release}: TE_CLIPPED is read beside every AVG_COUNT and after every CONTROL.ARM.",
             ]
@@ -603,6 +603,92 @@ def case_rounding(release):
     return case
 
 
+# Release 1.3 cases
+
+# PHASE_INIT of each record and its length in beats. The write of the next
+# value lands while the record before is running.
+PHASE_INIT_RECORDS = ((0x4DE613, 363), (0xD1F338, 363), (0x26B0E4, 27))
+
+
+def case_phase_init(release):
+    case = Case("phase_init", [
+        "Three records back to back at full rate and +100 ppm, loop on with KP = 8 and KI = 1.",
+        "PHASE_INIT is written during each record but the last with the value of the next one.",
+    ], release)
+    case.stall(False)
+    ppm = 100
+    symbols = prbs13q(3000)
+    settings = nominal_settings(freq_init=freq_for(ppm), kp=8, ki=1)
+    captures = []
+    for number, (phase, beats) in enumerate(PHASE_INIT_RECORDS):
+        # each capture puts its own PHASE_INIT at the lock point
+        start_ui = (LOCK_PHASE - phase) / (1 << 24)
+        captures.append(capture(symbols, beats, ppm=ppm, start_ui=start_ui, seed=80 + number))
+    case.settings(settings.with_changes(phase_init=PHASE_INIT_RECORDS[0][0]))
+    for number, samples in enumerate(captures):
+        case.record(samples)
+        if number + 1 < len(captures):
+            case.settings(settings.with_changes(phase_init=PHASE_INIT_RECORDS[number + 1][0]))
+    case.wait()
+
+    device, _ = case.build()
+    for number, trace in enumerate(device.traces):
+        phase = PHASE_INIT_RECORDS[number][0]
+        phases = {group.phase for group in trace.groups[:12]}
+        if phases != {phase}:
+            raise RuntimeError(f"record {number}: groups 0 to 11 do not all use PHASE_INIT {phase:06x}")
+        first = trace.groups[0]
+        case.summary.append(f"record {number}: PHASE_INIT {phase:06x} (s {first.offset} mu {first.mu}),"
+                            f" {len(trace.groups)} groups, {trace.symbol_count} symbols")
+    return case
+
+
+# Seeds of the latency records. In each of them the phase crosses its wrap
+# both ways and the pointer steps by 14 and at once by 18, which meets the
+# worst case of the window.
+LATENCY_SEEDS = (2157, 2206, 3283, 3464)
+LATENCY_BEATS = 41
+
+
+def latency_record(seed):
+    """Settings and random samples of a record whose phase starts near its wrap."""
+    generator = random.Random(seed)
+    kp = generator.randint(6, 11)
+    phase = generator.randint(-(1 << 18), (1 << 18) - 1) % (1 << 24)
+    settings = Settings(phase_init=phase, kp=kp, kp_enable=True)
+    samples = [generator.randint(-128, 127) for _ in range(SAMPLES_PER_BEAT * LATENCY_BEATS)]
+    return settings, samples
+
+
+def pointer_steps(trace):
+    pointers = [group.pointer for group in trace.groups]
+    return [after - before for before, after in zip(pointers, pointers[1:])]
+
+
+def case_latency(release):
+    case = Case("latency", [
+        f"{len(LATENCY_SEEDS)} records of {LATENCY_BEATS} beats of random samples at full rate, with latency.txt.",
+        "KP drawn from 6 to 11 with KP_EN alone, PHASE_INIT within 2^18 of the wrap, other registers at reset.",
+    ], release)
+    case.stall(False)
+    for seed in LATENCY_SEEDS:
+        settings, samples = latency_record(seed)
+        case.settings(settings)
+        case.record(samples)
+        case.wait()
+    case.latency = True
+
+    device, _ = case.build()
+    for seed, trace in zip(LATENCY_SEEDS, device.traces):
+        steps = pointer_steps(trace)
+        turns = sum(first == 14 and second == 18 for first, second in zip(steps, steps[1:]))
+        if not turns:
+            raise RuntimeError(f"latency record of seed {seed} never steps by 14 and then by 18")
+        case.summary.append(f"seed {seed}: KP {trace.settings.kp}, PHASE_INIT {trace.settings.phase_init:06x},"
+                            f" {len(trace.groups)} groups, steps of 14 and 18 in a row: {turns}")
+    return case
+
+
 CASES = {
     "small": case_small,
     "workload": case_workload,
@@ -612,6 +698,18 @@ CASES = {
     "record_end": case_record_end,
     "rounding": case_rounding,
 }
+
+# Release 1.3 keeps the register map of 1.1, and its folder holds only the cases that it adds
+RELEASE_CASES = {
+    "1.3": {
+        "phase_init": case_phase_init,
+        "latency": case_latency,
+    },
+}
+
+
+def cases_of(release):
+    return RELEASE_CASES.get(release, CASES)
 
 
 def count_lines(commands):
@@ -635,8 +733,9 @@ def main(argv=None):
     args = parser.parse_args(argv)
     root = os.path.normpath(args.out or case_root(args.release))
     total = 0
-    for name in args.names or CASES:
-        case = CASES[name](args.release)
+    cases = cases_of(args.release)
+    for name in args.names or cases:
+        case = cases[name](args.release)
         device, commands = case.save(root)
         size = sum(os.path.getsize(os.path.join(root, name, f)) for f in os.listdir(os.path.join(root, name)))
         total += size

@@ -14,6 +14,7 @@ from eja_model import Apply, Averager, EjaModel, Settings
 from stimulus import prbs13q, sampling_offsets
 
 CASES = ("small", "workload", "lms", "patterns", "short_pattern", "record_end", "rounding")
+RELEASE_CASES = [(name, release) for release in em.RELEASES for name in mc.cases_of(release)]
 PASS_THROUGH = Settings(ctle_table=((64, 0, 0, 0),) * 16, thresholds=(-64, 0, 64), freeze=True)
 
 
@@ -224,6 +225,22 @@ def test_fewer_lanes(lanes):
     assert (last.tdata & 0xFFFF) >> (2 * lanes) == 0 and last.tdata >> (16 + 8 * lanes) == 0
 
 
+def test_record_takes_the_phase_init_written_during_the_record_before():
+    first = [random.Random(10).randint(-60, 60) for _ in range(16 * 40)]
+    second = [random.Random(11).randint(-60, 60) for _ in range(16 * 20)]
+    device = rc.Device(rc.pack_beats(first) + rc.pack_beats(second), release="1.3")
+    for address, word in rc.encode_settings(mc.nominal_settings(phase_init=0x4DE613)):
+        device.execute(("W", address, word))
+    device.execute(("B", 40, None))
+    device.execute(("W", rc.PHASE_INIT, 0xD1F338))
+    device.execute(("B", 20, None))
+    device.execute(("WAIT", None, None))
+    assert all(group.phase == 0x4DE613 for group in device.traces[0].groups[:12])
+    assert all(group.phase == 0xD1F338 for group in device.traces[1].groups[:12])
+    alone = EjaModel().run_record(second, mc.nominal_settings(phase_init=0xD1F338))
+    assert device.outputs[len(device.traces[0].groups):] == alone.output_words()
+
+
 def test_records_are_independent():
     samples = [random.Random(9).randint(-60, 60) for _ in range(16 * 30)]
     model = EjaModel()
@@ -406,8 +423,7 @@ def test_device_refuses_a_setting_that_may_meet_the_group_of_an_apply():
 
 # Case files
 
-@pytest.mark.parametrize("release", em.RELEASES)
-@pytest.mark.parametrize("name", CASES)
+@pytest.mark.parametrize("name, release", RELEASE_CASES)
 def test_case_files_match_the_model(name, release):
     assert rc.check_case(name, release=release) == []
 
@@ -456,7 +472,7 @@ def test_check_notices_a_missing_group_and_a_wrong_latency(tmp_path):
 @pytest.mark.parametrize("release", em.RELEASES)
 def test_cases_regenerate_identically(tmp_path, release):
     assert mc.main(["--release", release, "--out", str(tmp_path)]) == 0
-    for name in CASES:
+    for name in mc.cases_of(release):
         generated = tmp_path / name
         committed = rc.case_path(name, release)
         files = sorted(os.listdir(committed))

@@ -26,6 +26,15 @@ ADVANCE_ASSUMPTION = """\
   always_comb assume (!advance || window_ready_q);
 """
 
+# A window that reads the output room a cycle ahead (release 1.3) gets the room itself, since
+# out_room is the register that out_room_next loads: a beat taken for a group that then does
+# not advance would otherwise move the pointer below the window.
+ROOM_ASSUMPTION = """\
+  logic out_room_model_q = 1'b0;
+  always_ff @(posedge clk) out_room_model_q <= out_room_next;
+  always_comb assume (advance == (window_ready_q && out_room_model_q));
+"""
+
 # Each mutant's next value is registered beside the RTL's register and compared with it. The
 # mutant is the RTL expression with the drawn change, so the proof needs no argument of when
 # the change can matter.
@@ -72,7 +81,10 @@ DRAIN_END_REACH = """\
 
 def formal_copy(source: str, assume_advance: bool, properties: str) -> str:
     """The window with each gated clock turned into its registers' enable, and the properties."""
-    block = ASSUMPTIONS + (ADVANCE_ASSUMPTION if assume_advance else "") + properties
+    advance_rule = ""
+    if assume_advance:
+        advance_rule = ADVANCE_ASSUMPTION + (ROOM_ASSUMPTION if "out_room_next" in source else "")
+    block = ASSUMPTIONS + advance_rule + properties
     return formal_unit.with_properties(formal_unit.ungated(source, "window"), block, "window")
 
 
