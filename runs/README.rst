@@ -272,3 +272,12 @@ uncertainty in.
      - 0
      - router 0 after each route; signoff-15 at eja: SIGNOFF PASS, 28 passed; signoff-16 at eja_eco1: SIGNOFF PASS, 29 passed; signoff-17 at eja_eco2: SIGNOFF PASS, 29 passed; release run signoff-18: SIGNOFF PASS, 30 passed
      - 12,630 (cells), 58.2% with taps and macros
+   * - `rtl3-1 <rtl3-1.rst>`_
+     - working copy of the commit that adds release 1.3's patches
+     - RTL mends of release 1.3 with their bench runs, the latency search and the sign-off command's function checks; no layout
+     - not timed (the new paths read on release 1.0's final database: +31.9 on the offset path)
+     - 
+     - not run
+     - not routed
+     - not routed
+     - 

@@ -25,6 +25,36 @@ purple, registers and APB black. Other cells are light grey.
 
 ## Status
 
+Release 1.3 is not made yet. Its RTL and bench are in the tree as patches
+(`eco/eco3_rtl.patch`, `eco/eco3_bench.patch`, applied after ECO 1's by
+`make eco3-src`) at commit dbc9032, and they pass the sign-off command's
+function checks at `eja_eco3` (lock, design, bench, coverage, mutants; run
+rtl3-1, `runs/rtl3-1.rst`). The layout is not made: the ECO 3 stage on
+release 1.2's final database is not written, so `make signoff` builds and
+signs off releases 1.0 to 1.2 only, and release 1.3 has no sign-off, views or
+own checks on a netlist. Releases 1.0 to 1.2 have both faults below.
+
+Release 1.3 mends two faults of the block:
+
+- Group 0 of a record could be sampled with the `PHASE_INIT` of the record
+  before, or of two cycles before its start, while groups 1 to 11 used the
+  new value (EJA specification, sections Settings and apply, and Timing
+  detector and loop). The window and resampler took the phase from
+  `phase_q`, which loads the settings shadow one edge after the shadow loads
+  the registers, and a first beat held through a drain starts its record two
+  edges after the block goes idle. While the block is idle they now read
+  the shadow that `phase_q` is about to take.
+- The CDR loop latency reached 17 cycles at full rate (bound 16; 19 in the
+  worst carry sequence). The window took a beat only when the oldest beat
+  could leave without a group stepping the pointer, so a step of 14 at the
+  bottom of its range stalled the input and a step of 18 soon after ran the
+  window short. The window now also takes a beat at an edge at which a group
+  is sure to advance, known a cycle ahead from `window_ready` and the output
+  room (EJA specification, section CDR loop latency). `m_axis_tready` now
+  reaches the `s_axis_tready` register through the output room (EJA
+  interface, section Ports). Ports, registers and `ID` (0x454A4102) are
+  release 1.1's.
+
 Release 1.0 is signed off: commit 44d64c2, which adds only run
 records and figures to commit e5905a6 and keeps its design, constraints and
 flow. Run clean-4 (`runs/clean-4.rst`) is `make signoff
@@ -211,12 +241,62 @@ since the design and bench are 1.1's; signoff-17 ran them again.
 | Scan shift and four-state simulation of the final netlist | pass, each after runs that must fail | could not run in eco2-3 (RVT flip-flops); by hand with the fixed models: both passed (scan shift: 16 of 16 chains; four-state simulation of the final netlist: pass), after their runs that must fail had failed as they must | eco2-3, 81f6e8a; by hand with 7cc70eb's scripts |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared; release run: SIGNOFF PASS, 30 checks, record compared | signoff-17, signoff-18, 81f6e8a |
 
+Release 1.3 figures come from run rtl3-1 (`runs/rtl3-1.rst`) at commit
+dbc9032, function runs only.
+
+| Item | Target | Measured | Run, commit |
+|---|---|---|---|
+| Sustained throughput (workload) | at least 7.8 symbols per cycle | 7.9721 | rtl3-1, sign-off command's bench, dbc9032 |
+| CDR loop latency, worst beat over the bench's runs at full rate (workload and latency case) | at most 16 cycles | 13 (release 1.1's RTL: 17 in the latency case) | rtl3-1, sign-off command's bench, dbc9032 |
+| CDR loop latency over every carry sequence, 6 to 8 lanes | at most 16 cycles | 15 at each lane count (release 1.1's window: 19 at 8 lanes), the searched control equal to the RTL window's in 12,000 cycles at each lane count | rtl3-1, `make latency-bound`, dbc9032 |
+| `PHASE_INIT` written during the record before (run `phase_init`) | groups 0 to 11 use the new value | pass (release 1.1's RTL fails at group 0 of record 1) | rtl3-1, dbc9032 |
+| Bench runs against the model | all pass | 15 of 15 items (11 runs) | rtl3-1, dbc9032 |
+| Coverage | 90% of lines and branches | 100% of lines (900), 99.7% of branches (331 of 332) | rtl3-1, dbc9032 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; the window's survivor is not proved for 1.3 (see Open items) | rtl3-1, dbc9032 |
+| Four-state simulation of the RTL | no unknown control output | pass, after its runs that must fail | rtl3-1, `make four-state-rtl-eco3`, dbc9032 |
+| Layout, timing, power, sign-off | SIGNOFF PASS at `eja_eco3` | not made | none |
+
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 first estimate of about 50,000. Six lanes would be nearer that estimate but
 cannot meet the throughput target, so the design stays at 8 lanes
 (`runs/trial-synthesis-lanes.rst`).
 
 ## Open items
+
+Release 1.3:
+
+- The layout is not made. The ECO 3 stage on release 1.2's final database
+  (the window's ready logic and the phase select of group 0, about twenty
+  gates, inserted by the method of release 1.1, then routed, repaired and
+  signed off at `eja_eco3` with `signoff/eja_eco3.toml`) is not written.
+  Rebuilding release 1.2's final database from an empty build folder takes
+  about five hours on this machine, most of it the ECO 1 stage's two routes.
+- The flow's synthesis of the 1.3 design renames the six phase registers
+  that drive the window and resampler (`loop_phase[0..4]_reg` and
+  `u_front_end.u_window.offset_reg` become
+  `u_back_end.u_timing.phase_q[18..23]_reg`) and no longer keeps 19 registers
+  of the resampler's Booth digits that release 1.1's synthesis kept. The ECO
+  stage must rename or rectify them so that the equivalence check pairs the
+  registers.
+- The phase select sits on the window's offset path, which had +31.9 ps of
+  setup at SS on release 1.0's final database (`u_front_end.u_window.offset_reg`
+  to `samples_p1[140]_reg`). Its slack on release 1.2, after the flavour
+  swaps, was not read.
+- Mutants: the window's `below_newest` survivor (bit 5 of a candidate) is not
+  proved for release 1.3. A beat taken with a group's step can leave the
+  pointer below 16, and with no newest beat the mutant then lowers
+  `window_ready` for one cycle, which delays a group under input bubbles
+  and changes no data. `make mutant-proof` still proves it for release 1.0's
+  window, and fails on 1.3's in seven steps. No bench run checks the cycle
+  at which a group leaves under input bubbles.
+- The bench measures the latency of every line of `latency.txt`, while the
+  specification leaves out a first beat held through the drain of the record
+  before (24 to 25 cycles). No latency case has records back to back.
+- The `APB access pending when core_rst_n falls` row of the EJA interface
+  (section Resets) says that an access the core answered before its reset
+  took effect completes normally. If the core's answer and its reset notice
+  reach the bridge's synchronizers in the same `pclk` cycle, the notice wins
+  and the access ends with an error. No bench run covers that cycle.
 
 Release 1.2:
 
@@ -361,11 +441,11 @@ Release 1.0:
 | `doc/` | specification, interface (ports, registers, outcomes of meeting accesses), design review table, integration notes and the figure tables they include |
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists the files |
-| `eco/` | patches of release 1.1 (ECO 1) to the RTL, testbench and `design.json` of release 1.0, applied by make to a copy under `build/eco1/src`; release 1.2 keeps 1.1's design |
+| `eco/` | patches of release 1.1 (ECO 1) to the RTL, testbench and `design.json` of release 1.0, applied by make to a copy under `build/eco1/src`; release 1.2 keeps 1.1's design; patches of release 1.3 (ECO 3), applied after ECO 1's to a copy under `build/eco3/src` |
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, the ECO stage of release 1.1 (`flow/eco1.mk`) and the leakage ECO of release 1.2 (`flow/eco2.mk`: census, threshold-voltage swaps, guard band checks, and `make eco2-probe` of the swaps' unexplained misses) |
-| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, proofs of the surviving mutants and of release 1.1's counts at done, leakage report by corner and flavour, comparison of two releases' views, the probe's comparison of paths with release 1.1, layout picture, sign-off run summary, integration figures |
+| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, the ECO stage of release 1.1 (`flow/eco1.mk`) and the leakage ECO of release 1.2 (`flow/eco2.mk`: census, threshold-voltage swaps, guard band checks, and `make eco2-probe` of the swaps' unexplained misses), and release 1.3's patched copy, synthesis and latency search (`flow/eco3.mk`) |
+| `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, the window's latency search, proofs of the surviving mutants and of release 1.1's counts at done, leakage report by corner and flavour, comparison of two releases' views, the probe's comparison of paths with release 1.1, layout picture, sign-off run summary, integration figures |
 | `signoff/` | sign-off configuration, the specification's limits, and `pending` (open sign-off items) |
 | `runs/` | table of runs and their records |
 
@@ -376,11 +456,13 @@ make test
 ```
 
 It runs, side by side on the cores that it is given, the model's unit tests,
-the testbench, mutants and coverage of releases 1.0 and 1.1 through the
+the testbench, mutants and coverage of releases 1.0, 1.1 and 1.3 through the
 sign-off command (one run a release; release 1.2 has 1.1's design and bench,
 so 1.1's run serves it, and only its lock and design check run), the RTL four-state
 simulation of each design, the proofs of the surviving mutants and of release
 1.1's counts at done, the leakage report's run on a netlist that must fail,
+the window's latency search (`make latency-bound`, after its runs that must
+fail),
 and the flow from synthesis through
 global placement and scan stitching (with its checks of constraints, macros
 and supplies), the floorplan and scan check (and the same check on a
@@ -390,8 +472,9 @@ needs and calls it. From a clean clone with an empty HOME it took 7 min 23 s
 on the idle machine at commit 4137fab, 14 min 16 s at commit f3d241f on
 5 cores beside a routing run, 8 min 21 s at commit 622eb40 on 9 cores
 beside release 1.0's flow, 5 min 52 s on the idle machine at commit
-ea1b621, and 9 min 36 s at commit 7cc70eb on 9 cores beside release 1.2's
-release run.
+ea1b621, 9 min 36 s at commit 7cc70eb on 9 cores beside release 1.2's
+release run, and 11 min 36 s at commit dbc9032 on 9 cores of the idle
+machine, with release 1.3's function run and latency search added.
 
 `make signoff` builds release 1.0 through every stage to GDS and signs it
 off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
