@@ -62,9 +62,13 @@ First review
      - high
      - The port register is the newest slot of the window. The CTLE and the
        detector with its lane sum are single stages, and the FFE result
-       reaches the slicers in its own cycle. The specification derives 13 to
-       15 cycles.
-     - ``workload`` (``cdr_latency_cycles``, worst case at the ports)
+       reaches the slicers in its own cycle. From release 1.3 the window also
+       takes a beat at an edge at which a group is sure to advance, and the
+       worst beat over every carry sequence waits 15 cycles (EJA
+       specification, section CDR loop latency). Releases 1.0 to 1.2 reach
+       19.
+     - ``workload`` with the latency case (``cdr_latency_cycles``, worst case
+       at the ports), ``make latency-bound``
    * - R6
      - With only a registered ``m_axis_tready`` the output repeats or loses a
        group when ready falls, or runs at half rate.
