@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 6
 
 .PHONY: all test test-function test-flow model-test cases bench mutants coverage early-ci
 .PHONY: function-checks function-checks-eco1 function-checks-eco3 four-state-rtl four-state-rtl-eco1 four-state-rtl-eco3 mutant-proof leakage-report-check
-.PHONY: signoff own-checks own-checks-eco1 own-checks-eco2 scan-shift four-state-netlist floorplan-final
+.PHONY: signoff own-checks own-checks-eco1 own-checks-eco2 own-checks-eco3 scan-shift four-state-netlist floorplan-final
 
 all: test
 
@@ -129,14 +129,15 @@ function-checks-eco2: $(ECO1_DESIGN)
 leakage-report-check:
 	$(PYTHON) scripts/leakage_report.py --expect-fail build/checks/leakage_bad.txt bad=tests/cases/leakage_bad/eja_bad.v
 
-# Whole sign-off of the three releases: every flow stage from this checkout to GDS, the sign-off
+# Whole sign-off of the four releases: every flow stage from this checkout to GDS, the sign-off
 # command in both modes, and beside it the hand-off views, the integration figures and the
 # project's own checks. Release 1.0 is signed off, then the ECO 1 stage builds 1.1 on its final
 # database. The ECO 1 route of the whole block peaks at 33 GB and runs alone (beside a sign-off
 # on a 48 GB machine it was killed for lack of memory, run eco1-4). Then 1.1 is signed off while
 # the ECO 2 stage, which routes nothing, builds 1.2 on 1.1's final database (census and floors
 # side by side), and 1.2 is signed off after it. The sign-off commands of 1.1 and 1.2 take a lock in turn, since each needs about
-# 15 GB and both write runs/signoff.csv. It fails if any step fails.
+# 15 GB and both write runs/signoff.csv. Last, the ECO 3 stage builds 1.3 on 1.2's final database,
+# with a route of the whole block that runs alone, and 1.3 is signed off. It fails if any step fails.
 # SIGNOFF_ARGS adds options such as --record; SIGNOFF_OUT is the command's folder for 1.0.
 SIGNOFF_OUT ?= build/signoff/eja
 SIGNOFF_ARGS ?=
@@ -150,6 +151,7 @@ signoff:
 	{ $(MAKE) -j3 eco2-flow && $(MAKE) signoff-eco2; } || status=1; \
 	wait $$first || status=1; \
 	cat $(ECO1_LOGS)/signoff_eco1.log; \
+	$(MAKE) eco3-flow && $(MAKE) signoff-eco3 || status=1; \
 	exit $$status
 
 signoff-eja: $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.odb
@@ -175,6 +177,9 @@ own-checks-eco1:
 
 own-checks-eco2:
 	$(MAKE) CHECK_LEVEL=eja_eco2 own-checks
+
+own-checks-eco3:
+	$(MAKE) CHECK_LEVEL=eja_eco3 own-checks
 
 four-state-rtl-eco1: $(ECO1_DESIGN)
 	$(MAKE) CHECK_LEVEL=eja_eco1 four-state-rtl

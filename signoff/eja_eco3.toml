@@ -67,8 +67,12 @@ reason = "read data and error response held stable by the core until the next re
 [frozen]
 start = "build/eco2/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco3_*"]
-reason = "the ECO adds the window's ready logic and the phase select of group 0 (eco3_*), and then hold and slew buffers (eco3_repair_*) from its repair after the route"
+except = [
+  "eco3_*",
+  # removed cells, written by scripts/eco3_frozen_except.py from the stage's eco3_removed.txt
+  # end of removed cells
+]
+reason = "the ECO adds the Booth digit cone, the offset's select with its clone of record_idle_reg, the ready term and taps (eco3_*), and then hold and slew buffers (eco3_repair_*) from its repair after the route; it removes the 19 coefficient table registers that release 1.2's synthesis had moved ahead of the table, the logic that only they and the old digit logic read (a clock buffer among it, whose only sinks they were) and the ready register's old last gate (flow/eco3_insert.py)"
 
 # ECO targets: no cell of release 1.2 moves, the ECO stays small, and release 1.2's leakage and
 # power goals still hold
