@@ -428,43 +428,48 @@ for index in range(BITS):
     down |= (chosen[0] == 0) << index
 
 
-def carry_net(target, label):
+def carry_net(target, label, wanted):
+    """The earliest net of release 1.2 that is the carry word target (wanted 0) or its inverse
+    (wanted 1) wherever it matters; a net of the other polarity gets an inverter."""
     found = [(net, 0) for word, net in database_words.values() if not (word ^ target) & relevant]
     found += [(net, 1) for word, net in database_words.values() if not (word ^ target ^ MASK) & relevant]
     if not found:
         fail(f"no net of release 1.2's window logic is the loop carry {label} wherever a group steps and out_room_d is 1")
+
     def arrival(entry):
         """The later of the rise and fall arrivals at the net's driver, plus an inverter's delay
-        for an inverted net; the earliest net serves."""
+        for a net of the other polarity; the earliest net serves."""
         pin = f"{driver_of(entry[0]).getInst().getName()}/{driver_of(entry[0]).getMTerm().getName()}"
         return max(float(tcl(f"get_property [get_pins {{{pin}}}] arrival_max_{edge}")) for edge in ("rise", "fall")) \
-            + 20.0 * entry[1]
+            + 20.0 * (entry[1] != wanted)
 
     net, inverted = min(found, key=arrival)
     tcl(f'utl::info FLW 97 "loop carry {label}: net {net.getName()}{" inverted" if inverted else ""}, arriving at'
         f' {arrival((net, inverted)):.1f} ps, the earliest of {len(found)}"')
-    if inverted:
+    touched.add(net.getName())
+    if inverted != wanted:
         inverter_cell = odb.dbInst.create(block, db.findMaster(os.environ["ECO3_INVERTER"]), f"eco3_carry_{label}_inverter")
         inverter_cell.findITerm("A").connect(net)
         inverter_cell.findITerm("Y").connect(new_net(f"eco3_carry_{label}"))
         new_cells.append(inverter_cell)
         tap_sites[inverter_cell.getName()] = net.getName()
-        touched.add(net.getName())
         return inverter_cell.findITerm("Y").getNet()
     # a tap beside the driver, so that the carry's own paths see one short wire more
     slacks[net.getName()] = 0.0
-    touched.add(net.getName())
     return net
 
 
 rectify = Netlist(os.environ["ECO3_RECTIFY"])
-inputs = {"carry_up": carry_net(up, "up"), "carry_down": carry_net(down, "down")}
+carry_up = carry_net(up, "up", 0)
+carry_down_n = carry_net(down, "down", 1)
+inputs = {}
 for port, register in {"last_mid_d": window + "last_mid_q_reg", "draining_d": window + "draining_q_reg",
                        "out_room_d": "out_room_reg"}.items():
     # A next state that the ready term reads gets a tap whatever its slack, so that the register's
     # own path sees one small load.
     inputs[port] = find_inst(register).findITerm("D").getNet()
     slacks[inputs[port].getName()] = 0.0
+out_room_d = tap(inputs.pop("out_room_d"))
 for port, register in {"ready_n": "s_axis_tready_reg", "new_valid_n": window + "new_valid_q_reg",
                        "last_mid_n": window + "last_mid_q_reg", "window_ready_n": window + "window_ready_reg",
                        "out_room_n": "out_room_reg", "draining_n": window + "draining_q_reg"}.items():
@@ -509,15 +514,17 @@ ready_pin = ready_register.findITerm("D")
 old_ready = ready_pin.getNet()
 no_tap.add(old_ready.getName())
 for port, direction in rectify.ports.items():
-    if (port in inputs) != (direction == "input") or (direction == "output" and port != "ready_term"):
+    if (port in inputs) != (direction == "input") or (direction == "output" and not port.startswith("step[")):
         fail(f"rectify port {port} ({direction}) has no place in the database")
 rectify_cells = {name for name in rectify.cells if not rectify.is_buffer(name)}
 rectify_net_of = copy_cells(rectify, rectify_cells, "eco3_ready_", lambda net: inputs.get(net))
-# Release 1.2's next state of the ready register has no setup slack to give, so the term does
-# not follow its last gate (an OA21, (A1 | A2) & B) but enters beside it. With L the gate's latest
-# input, whose function is positive in it, the new next state is
+# Release 1.2's next state of the ready register has no setup slack to give, so the term
+# (out_room_d & ready_enable) does not follow its last gate (an OA21, (A1 | A2) & B) but enters
+# beside it. With L the gate's latest input, whose function is positive in it, the new next
+# state is
 #   L & (G1 | term) | (G0 | term)
-# with G1 and G0 the gate's function at L = 1 and L = 0: one AO21 from L, as the old gate was.
+# with G1 and G0 the gate's function at L = 1 and L = 0: one AO21 from L, as the old gate was,
+# and one gate more from out_room_d, which follows m_axis_tready.
 last_gate = driver_of(old_ready).getInst()
 last_gate_place = centre(last_gate)
 if not last_gate.getMaster().getName().startswith("OA21x"):
@@ -526,7 +533,6 @@ gate_nets = {pin: last_gate.findITerm(pin).getNet() for pin in ("A1", "A2", "B")
 gate_arrivals = {pin: max(float(tcl(f"get_property [get_pins {{{last_gate.getName()}/{pin}}}] arrival_max_{edge}"))
                           for edge in ("rise", "fall")) for pin in gate_nets}
 late = max(gate_arrivals, key=gate_arrivals.get)
-term = rectify_net_of("ready_term")
 
 
 def ready_cell(kind, name, pins):
@@ -538,17 +544,34 @@ def ready_cell(kind, name, pins):
     return inst
 
 
+# The carry selects among the rectify module's early terms in two gates:
+#   ready_enable = step[3] | (carry +1 ? step[2] : (carry -1 ? step[0] : step[1]))
+steps = {c: rectify_net_of(f"step[{c}]") for c in range(4)}
+carry_down = ready_cell("ECO3_INVERTER", "carry_down", {"A": carry_down_n, "Y": new_net("eco3_ready_carry_down")})
+carry_up_n = ready_cell("ECO3_INVERTER", "carry_up_n", {"A": carry_up, "Y": new_net("eco3_ready_carry_up_n")})
+ready_down = ready_cell("ECO3_READY_AO22", "down", {"A1": carry_down.findITerm("Y").getNet(), "A2": steps[0],
+                                                     "B1": carry_down_n, "B2": steps[1],
+                                                     "Y": new_net("eco3_ready_down")})
+enable = ready_cell("ECO3_READY_AO221", "enable", {"A1": carry_up, "A2": steps[2],
+                                                    "B1": carry_up_n.findITerm("Y").getNet(),
+                                                    "B2": ready_down.findITerm("Y").getNet(), "C": steps[3],
+                                                    "Y": new_net("eco3_ready_enable")}).findITerm("Y").getNet()
+
+
 if late == "B":
-    high = ready_cell("ECO3_READY_OR3", "high", {"A": gate_nets["A1"], "B": gate_nets["A2"], "C": term,
-                                                  "Y": new_net("eco3_ready_high")}).findITerm("Y").getNet()
-    low = term
+    # G1 | term = A1 | A2 | term, G0 | term = term
+    high = ready_cell("ECO3_READY_AO211", "high", {"A1": out_room_d, "A2": enable, "B": gate_nets["A1"],
+                                                    "C": gate_nets["A2"], "Y": new_net("eco3_ready_high")})
+    low = ready_cell("ECO3_READY_AND2", "low", {"A": out_room_d, "B": enable, "Y": new_net("eco3_ready_low")})
 else:
+    # G1 | term = B | term, G0 | term = (other & B) | term
     other = "A2" if late == "A1" else "A1"
-    high = ready_cell("ECO3_READY_OR2", "high", {"A": gate_nets["B"], "B": term,
-                                                  "Y": new_net("eco3_ready_high")}).findITerm("Y").getNet()
-    low = ready_cell("ECO3_READY_AO21", "low", {"A1": gate_nets[other], "A2": gate_nets["B"], "B": term,
-                                                 "Y": new_net("eco3_ready_low")}).findITerm("Y").getNet()
-ready_gate = ready_cell("ECO3_READY_GATE", "gate", {"A1": gate_nets[late], "A2": high, "B": low,
+    high = ready_cell("ECO3_READY_AO21", "high", {"A1": out_room_d, "A2": enable, "B": gate_nets["B"],
+                                                   "Y": new_net("eco3_ready_high")})
+    low = ready_cell("ECO3_READY_AO22", "low", {"A1": gate_nets[other], "A2": gate_nets["B"], "B1": out_room_d,
+                                                 "B2": enable, "Y": new_net("eco3_ready_low")})
+ready_gate = ready_cell("ECO3_READY_GATE", "gate", {"A1": gate_nets[late], "A2": high.findITerm("Y").getNet(),
+                                                     "B": low.findITerm("Y").getNet(),
                                                      "Y": new_net("eco3_ready_next")})
 reconnect(ready_pin, ready_gate.findITerm("Y").getNet())
 sweep.append(last_gate.getName())

@@ -1,7 +1,6 @@
-// Release 1.3's change to the window's ready register, written on release 1.2's nets. Every input
-// is the QN output of a register of release 1.2, the D input that release 1.2 gives a register
-// (its next state), or one of release 1.2's two loop carry nets that flow/eco3_insert.py finds
-// by simulation.
+// Release 1.3's change to the window's ready register, written on release 1.2's nets: its early
+// part. Every input is the QN output of a register of release 1.2 or the D input that release
+// 1.2 gives a register (its next state).
 //
 // Ready. The patched window (EJA specification, section Input window) sets
 //   ready_q <= ~new_valid_next | (~last_mid_next & (room_next | (step_next & room_step_next)))
@@ -20,13 +19,16 @@
 // reachable or not.
 //
 // pointer_next >= 4 is formed as the window forms the pointer: each candidate is compared first,
-// from the pointer and the shift, and the late loop carry only selects among the results.
-// Pointer bit 0 is 1 in every state (START is odd, and every step and shift even), and release
-// 1.2 keeps no register for it.
+// from the pointer and the shift, and the late loop carry only selects among the results. This
+// module gives the early part, each candidate's comparison and'ed with record_step (or its
+// inverse) and with ~last_mid_d & ~draining_d, and flow/eco3_insert.py selects among them with
+// release 1.2's loop carry nets:
+//   ready_enable = step_3 | (carry +1 ? step_2 : carry -1 ? step_0 : step_1)
+// and joins out_room_d & ready_enable to release 1.2's next state. Pointer bit 0 is 1 in every
+// state (START is odd, and every step and shift even), and release 1.2 keeps no register for it.
 module eja_eco3_rectify (
   input  logic       last_mid_d,
   input  logic       draining_d,
-  input  logic       out_room_d,
   input  logic [5:1] pointer_n,
   input  logic       ready_n,
   input  logic       new_valid_n,
@@ -34,9 +36,7 @@ module eja_eco3_rectify (
   input  logic       window_ready_n,
   input  logic       out_room_n,
   input  logic       draining_n,
-  input  logic       carry_up,
-  input  logic       carry_down,
-  output logic       ready_term
+  output logic [3:0] step
 );
 
   localparam int LANES = 8;
@@ -48,7 +48,6 @@ module eja_eco3_rectify (
   logic       record_step;
   logic [5:0] shifted;
   logic       room_step [4];
-  logic       room_step_next;
 
   assign pointer = {~pointer_n, 1'b1};
   assign shift = ~ready_n & ~new_valid_n & last_mid_n;
@@ -60,20 +59,14 @@ module eja_eco3_rectify (
     assign room_step[c] = 6'(shifted + 6'(ADJUST)) >= 6'(STEP_ROOM_LIMIT);
   end
 
-  always_comb begin
-    if (!record_step) begin
-      room_step_next = room_step[3];
-    end else if (carry_up) begin
-      room_step_next = room_step[2];
-    end else if (carry_down) begin
-      room_step_next = room_step[0];
-    end else begin
-      room_step_next = room_step[1];
-    end
-  end
+  logic enable;
 
-  // ready_next = ready_release_1_2 | ready_term, an OR that flow/eco3_insert.py places beside
-  // the ready register, so that release 1.2's next state passes one gate
-  assign ready_term = ~last_mid_d & out_room_d & ~draining_d & room_step_next;
+  assign enable = ~last_mid_d & ~draining_d;
+
+  // step[c] for c = 0 to 2: a group steps with carry -1, 0, +1; step[3]: no group steps
+  for (genvar c = 0; c < 3; c++) begin : g_step
+    assign step[c] = enable & record_step & room_step[c];
+  end
+  assign step[3] = enable & ~record_step & room_step[3];
 
 endmodule
