@@ -59,7 +59,8 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 report_stage 5_eco_inserted
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp
+# Pin swaps are left out: a swap on a new cell would move a pin of a dont_touch net of release 1.2.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_last_gasp -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 
 # hold
