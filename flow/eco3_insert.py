@@ -110,8 +110,11 @@ touched = set()
 
 
 def new_net(name):
-    if block.findNet(name) is not None:
-        fail(f"net {name} exists already")
+    """A new net; its name ends in _net, which no new cell's name does, since a net and a cell of
+    one name stop the Verilog readers of the sign-off and the scan shift check."""
+    name = name if name.endswith("_net") else f"{name}_net"
+    if block.findNet(name) is not None or block.findInst(name) is not None:
+        fail(f"a net or cell {name} exists already")
     return odb.dbNet.create(block, name)
 
 
@@ -169,7 +172,7 @@ def tap(net):
     buffer = odb.dbInst.create(block, tap_master, f"eco3_tap_{len(taps)}")
     tap_sites[buffer.getName()] = net.getName()
     buffer.findITerm("A").connect(net)
-    output = new_net(f"eco3_tap_net_{len(taps)}")
+    output = new_net(f"eco3_tap_{len(taps)}_net")
     buffer.findITerm("Y").connect(output)
     new_cells.append(buffer)
     taps[net.getName()] = output
@@ -836,6 +839,9 @@ for name in sorted(touched):
         odb.dbWire.destroy(net.getWire())
 tcl("global_route -end_incremental -congestion_report_file " + f"{reports}/5_eco_congestion.rpt")
 
+clashes = [inst.getName() for inst in new_cells if block.findNet(inst.getName()) is not None]
+if clashes:
+    fail(f"new cells share their names with nets: {' '.join(clashes[:10])}")
 with open(f"{reports}/5_eco_buffers.txt", "w") as listing:
     listing.write("# new cells of ECO 3: name master x y (um)\n")
     for inst in new_cells:
