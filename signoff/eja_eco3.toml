@@ -70,6 +70,167 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "eco3_*",
   # removed cells, written by scripts/eco3_frozen_except.py from the stage's eco3_removed.txt
+  "_081231_",
+  "_091602_",
+  "_091642_",
+  "_091643_",
+  "_091644_",
+  "_091645_",
+  "_091646_",
+  "_091647_",
+  "_091648_",
+  "_091650_",
+  "_091651_",
+  "_091652_",
+  "_091653_",
+  "_091654_",
+  "_091655_",
+  "_091656_",
+  "_091657_",
+  "_091658_",
+  "_091659_",
+  "_091660_",
+  "_091661_",
+  "_091662_",
+  "_091663_",
+  "_091664_",
+  "_091665_",
+  "_091666_",
+  "_091667_",
+  "_091668_",
+  "_091669_",
+  "_091670_",
+  "_091671_",
+  "_091672_",
+  "_091673_",
+  "_091674_",
+  "_091675_",
+  "_091676_",
+  "_091677_",
+  "_091678_",
+  "_091679_",
+  "_091680_",
+  "_091681_",
+  "_091682_",
+  "_091683_",
+  "_091684_",
+  "_091685_",
+  "_091686_",
+  "_091687_",
+  "_091688_",
+  "_091689_",
+  "_091690_",
+  "_091691_",
+  "_091692_",
+  "_091693_",
+  "_091694_",
+  "_091695_",
+  "_091696_",
+  "_091697_",
+  "_091698_",
+  "_091699_",
+  "_091700_",
+  "_091701_",
+  "_091702_",
+  "_091703_",
+  "_091704_",
+  "_091705_",
+  "_091706_",
+  "_091707_",
+  "_091708_",
+  "_091709_",
+  "_091710_",
+  "_091711_",
+  "_091712_",
+  "_091713_",
+  "_091714_",
+  "_091715_",
+  "_091716_",
+  "_091717_",
+  "_091718_",
+  "_091719_",
+  "_128517_",
+  "_128518_",
+  "_128519_",
+  "_128520_",
+  "_128521_",
+  "_128522_",
+  "_128523_",
+  "_128524_",
+  "_128525_",
+  "_136165_",
+  "_143980_",
+  "_158029_",
+  "_158030_",
+  "_158031_",
+  "_158033_",
+  "_158034_",
+  "_158035_",
+  "_158036_",
+  "_158037_",
+  "_158038_",
+  "_158039_",
+  "_158040_",
+  "_158041_",
+  "_158042_",
+  "_158043_",
+  "_158052_",
+  "_158053_",
+  "_158054_",
+  "_158055_",
+  "_158056_",
+  "_158057_",
+  "_158058_",
+  "_158059_",
+  "_158060_",
+  "_158061_",
+  "_158062_",
+  "_158063_",
+  "_158064_",
+  "_158073_",
+  "_158074_",
+  "_158075_",
+  "_158088_",
+  "_158089_",
+  "_158091_",
+  "_158216_",
+  "clkbuf_1_0__f_u_back_end.u_timing.phase_clk",
+  "hold9959",
+  "place3048",
+  "place3075",
+  "place3077",
+  "place3078",
+  "place3079",
+  "place3098",
+  "place3099",
+  "place3100",
+  "place3101",
+  "place3102",
+  "place3116",
+  "place3117",
+  "place3137",
+  "place3138",
+  "place3139",
+  "place3140",
+  "u_front_end.u_resampler.g_recode[0].u_recoder.g_digit[0].high_reg",
+  "u_front_end.u_resampler.g_recode[0].u_recoder.g_digit[0].middle_reg",
+  "u_front_end.u_resampler.g_recode[0].u_recoder.g_digit[1].high_reg",
+  "u_front_end.u_resampler.g_recode[1].u_recoder.g_digit[0].high_reg",
+  "u_front_end.u_resampler.g_recode[1].u_recoder.g_digit[0].middle_reg",
+  "u_front_end.u_resampler.g_recode[1].u_recoder.g_digit[1].high_reg",
+  "u_front_end.u_resampler.g_recode[1].u_recoder.g_digit[1].middle_reg",
+  "u_front_end.u_resampler.g_recode[1].u_recoder.g_digit[2].high_reg",
+  "u_front_end.u_resampler.g_recode[1].u_recoder.g_digit[2].middle_reg",
+  "u_front_end.u_resampler.g_recode[1].u_recoder.g_digit[3].middle_reg",
+  "u_front_end.u_resampler.g_recode[2].u_recoder.g_digit[0].high_reg",
+  "u_front_end.u_resampler.g_recode[2].u_recoder.g_digit[0].middle_reg",
+  "u_front_end.u_resampler.g_recode[2].u_recoder.g_digit[1].high_reg",
+  "u_front_end.u_resampler.g_recode[2].u_recoder.g_digit[1].middle_reg",
+  "u_front_end.u_resampler.g_recode[2].u_recoder.g_digit[2].high_reg",
+  "u_front_end.u_resampler.g_recode[2].u_recoder.g_digit[2].middle_reg",
+  "u_front_end.u_resampler.g_recode[3].u_recoder.g_digit[0].high_reg",
+  "u_front_end.u_resampler.g_recode[3].u_recoder.g_digit[0].middle_reg",
+  "u_front_end.u_resampler.g_recode[3].u_recoder.g_digit[1].high_reg",
   # end of removed cells
 ]
 reason = "the ECO adds the Booth digit cone, the offset's select with its clone of record_idle_reg, the ready term and taps (eco3_*), and then hold and slew buffers (eco3_repair_*) from its repair after the route; it removes the 19 coefficient table registers that release 1.2's synthesis had moved ahead of the table, the logic that only they and the old digit logic read (a clock buffer among it, whose only sinks they were) and the ready register's old last gate (flow/eco3_insert.py)"
