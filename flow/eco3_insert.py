@@ -609,6 +609,7 @@ with open(os.environ["ECO3_CHAINS_IN"]) as source:
         elif line.startswith("  "):
             chains[-1]["flops"].append(line.strip())
 removed = []
+clock_nets = set()
 
 
 def chain_pin(net, successor):
@@ -679,8 +680,64 @@ for name in table_registers:
                 sweep.append(driver.getInst().getName())
         if net is not None and iterm.isOutputSignal():
             sweep += [load.getInst().getName() for load in loads_of(net) if load.getInst() != flop]
+    clock_nets.add(flop.findITerm("CLK").getNet().getName())
     removed.append((plain(flop.getName()), flop.getMaster().getName()))
     odb.dbInst.destroy(flop)
+
+
+# A branch of the clock tree that no longer reaches a register, a clock gate with sinks or a
+# macro (only the tree's dummy loads, clkload*, are left on it) goes too, up to the net where
+# the tree still has live sinks: its buffers, its dummy loads and its clock gate, whose enable
+# logic then joins the sweep below.
+def clock_live(net):
+    for iterm in loads_of(net):
+        inst = iterm.getInst()
+        if is_flop(inst) or inst.getMaster().isBlock():
+            return True
+        outputs = [o for o in inst.getITerms() if o.isOutputSignal() and o.getNet() is not None]
+        if any(clock_live(o.getNet()) for o in outputs):
+            return True
+    return bool(net.getBTerms())
+
+
+def remove_cell(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and not net.isSpecial():
+            touched.add(net.getName())
+    removed.append((plain(inst.getName()), inst.getMaster().getName()))
+    odb.dbInst.destroy(inst)
+
+
+def remove_branch(net):
+    """Removes every cell below a clock net that reaches no live sink."""
+    for iterm in loads_of(net):
+        inst = iterm.getInst()
+        for output in [o for o in inst.getITerms() if o.isOutputSignal() and o.getNet() is not None]:
+            remove_branch(output.getNet())
+        remove_cell(inst)
+
+
+pending_clocks = sorted(clock_nets)
+while pending_clocks:
+    net = block.findNet(pending_clocks.pop())
+    if net is None or clock_live(net):
+        continue
+    driver = driver_of(net)
+    if driver is None and not loads_of(net):
+        continue  # emptied with a branch above it
+    if driver is None:
+        fail(f"clock net {net.getName()} of a removed register has no driver")
+    gate = driver.getInst()
+    remove_branch(net)
+    inputs_of_gate = [iterm for iterm in gate.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+    clock_in = [iterm.getNet().getName() for iterm in inputs_of_gate if iterm.getMTerm().getName() in ("A", "CLK")]
+    others = [driver_of(iterm.getNet()) for iterm in inputs_of_gate if iterm.getMTerm().getName() not in ("A", "CLK")]
+    tcl(f'utl::info FLW 99 "clock branch {net.getName()} reaches no register: {plain(gate.getName())} and the cells'
+        f' under it go"')
+    remove_cell(gate)
+    pending_clocks += clock_in
+    sweep += [other.getInst().getName() for other in others if other is not None]
 for net in old_digit_nets:
     driver = driver_of(net)
     if driver is not None:

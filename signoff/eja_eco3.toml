@@ -194,7 +194,10 @@ except = [
   "_158089_",
   "_158091_",
   "_158216_",
+  "clkbuf_0_u_back_end.u_timing.phase_clk",
   "clkbuf_1_0__f_u_back_end.u_timing.phase_clk",
+  "clkbuf_1_1__f_u_back_end.u_timing.phase_clk",
+  "clkload385",
   "hold9959",
   "place3048",
   "place3075",
@@ -212,6 +215,7 @@ except = [
   "place3138",
   "place3139",
   "place3140",
+  "u_back_end.u_timing.u_phase_gate.u_icg",
   "u_front_end.u_resampler.g_recode[0].u_recoder.g_digit[0].high_reg",
   "u_front_end.u_resampler.g_recode[0].u_recoder.g_digit[0].middle_reg",
   "u_front_end.u_resampler.g_recode[0].u_recoder.g_digit[1].high_reg",
@@ -231,9 +235,10 @@ except = [
   "u_front_end.u_resampler.g_recode[3].u_recoder.g_digit[0].high_reg",
   "u_front_end.u_resampler.g_recode[3].u_recoder.g_digit[0].middle_reg",
   "u_front_end.u_resampler.g_recode[3].u_recoder.g_digit[1].high_reg",
+  "wire8181",
   # end of removed cells
 ]
-reason = "the ECO adds the Booth digit cone, the offset's select with its clone of record_idle_reg, the ready term and taps (eco3_*), and then hold and slew buffers (eco3_repair_*) from its repair after the route; it removes the 19 coefficient table registers that release 1.2's synthesis had moved ahead of the table, the logic that only they and the old digit logic read (a clock buffer among it, whose only sinks they were) and the ready register's old last gate (flow/eco3_insert.py)"
+reason = "the ECO adds the Booth digit cone, the offset's select with its clone of record_idle_reg, the ready term and taps (eco3_*), and then hold and slew buffers (eco3_repair_*) from its repair after the route; it removes the 19 coefficient table registers that release 1.2's synthesis had moved ahead of the table, the logic that only they and the old digit logic read, the branch of the phase clock gate whose only sinks they were (the gate, two clock buffers and a dummy load), and the ready register's old last gate (flow/eco3_insert.py)"
 
 # ECO targets: no cell of release 1.2 moves, the ECO stays small, and release 1.2's leakage and
 # power goals still hold
