@@ -777,11 +777,27 @@ tcl(f'utl::info FLW 94 "removed: {len(table_registers)} table registers and'
     f' {len(removed) - len(table_registers)} cells that only they and the old digit logic read"')
 
 # chain balance
-# A flip-flop of the longest core_clk chain, the one nearest to the shortest chain's widest gap,
-# moves into that gap, until the chains are within ECO3_SCAN_SPREAD_PCT.
+# A flip-flop moves into the shortest core_clk chain from a chain at least two longer, until
+# the chains are within ECO3_SCAN_SPREAD_PCT. Of every such flip-flop and every place in the
+# shortest chain, the move that adds the least scan wire is taken (Manhattan distance between
+# cell centres, the hops it makes less the hops it breaks), and no new hop may be longer than
+# ECO3_SCAN_HOP_UM.
 spread_limit = float(os.environ["ECO3_SCAN_SPREAD_PCT"])
+hop_limit = float(os.environ["ECO3_SCAN_HOP_UM"]) * dbu
 core = [chain for chain in chains if chain["clock"] == "core_clk"]
 moved_flops = []
+places = {}
+
+
+def place_of(name):
+    if name not in places:
+        places[name] = centre(find_inst(name))
+    return places[name]
+
+
+def hop(a, b):
+    (ax, ay), (bx, by) = place_of(a), place_of(b)
+    return abs(ax - bx) + abs(ay - by)
 
 
 def spread():
@@ -789,21 +805,36 @@ def spread():
     return 100.0 * (max(lengths) - min(lengths)) / max(lengths)
 
 
+new_hops = []
 while spread() > spread_limit:
     short = min(core, key=lambda chain: (len(chain["flops"]), chain["index"]))
-    long = max(core, key=lambda chain: (len(chain["flops"]), -chain["index"]))
-    if not short["gaps"]:
-        fail(f"chain {short['index']} is the shortest but lost no flip-flop")
-    position, point = short["gaps"][0]
-    candidates = [i for i in range(1, len(long["flops"]) - 1)]
-    best = min(candidates, key=lambda i: abs(centre(find_inst(long["flops"][i]))[0] - point[0])
-               + abs(centre(find_inst(long["flops"][i]))[1] - point[1]))
-    name = long["flops"][best]
-    flop, source = unlink(long, best)
-    position = min(max(position, 1), len(short["flops"]) - 1)
+    target = short["flops"]
+    best = None
+    for donor in core:
+        if donor is short or len(donor["flops"]) < len(target) + 2:
+            continue
+        flops = donor["flops"]
+        for i in range(1, len(flops) - 1):
+            name = flops[i]
+            saving = hop(flops[i - 1], name) + hop(name, flops[i + 1]) - hop(flops[i - 1], flops[i + 1])
+            for position in range(1, len(target)):
+                added = hop(target[position - 1], name) + hop(name, target[position])
+                cost = added - hop(target[position - 1], target[position]) - saving
+                if best is None or cost < best[0]:
+                    best = (cost, donor, i, position)
+    if best is None:
+        fail(f"no chain can give chain {short['index']} a flip-flop")
+    cost, donor, i, position = best
+    name = donor["flops"][i]
+    bridged = (donor["flops"][i - 1], donor["flops"][i + 1])
+    flop, source = unlink(donor, i)
     link(short, position, flop)
-    moved_flops.append((name, long["index"], short["index"]))
-    short["gaps"] = [(p + 1 if p >= position else p, x) for p, x in short["gaps"]]
+    hops = [bridged, (target[position - 1], name), (name, target[position + 1])]
+    longest = max(hop(a, b) for a, b in hops)
+    if longest > hop_limit:
+        fail(f"moving {name} to chain {short['index']} makes a scan hop of {longest / dbu:.1f} um")
+    new_hops += hops
+    moved_flops.append((name, donor["index"], short["index"], cost / dbu))
 lengths = [len(chain["flops"]) for chain in core]
 if spread() > float(os.environ["SCAN_BALANCE_PCT"]):
     fail(f"core_clk chains differ by {spread():.1f}% (lengths {lengths})")
@@ -920,8 +951,10 @@ with open(f"{reports}/eco3_insert.txt", "w") as summary:
     summary.write(f"nets rewired and to be routed again: {len(touched)}\n")
     summary.write(f"legalization shift of new cells: mean {sum(shifts) / len(shifts):.2f} um, largest {max(shifts):.2f} um\n")
     summary.write(f"taps: {len(taps)} nets of release 1.2 under {tap_slack:.0f} ps of setup slack\n")
-    for name, source, target in moved_flops:
-        summary.write(f"scan: {name} moves from chain {source} to chain {target}\n")
+    for name, source, target, cost in moved_flops:
+        summary.write(f"scan: {name} moves from chain {source} to chain {target}, {cost:+.1f} um of scan wire\n")
+    if new_hops:
+        summary.write(f"scan: longest hop that the moves make {max(hop(a, b) for a, b in new_hops) / dbu:.1f} um\n")
     summary.write(f"core_clk chain lengths: {min(lengths)} to {max(lengths)} ({spread():.1f}% apart)\n")
 with open(f"{reports}/eco3_insert.txt") as summary:
     print(summary.read())

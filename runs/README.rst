@@ -281,3 +281,12 @@ uncertainty in.
      - not routed
      - not routed
      - 
+   * - `eco3-1 <eco3-1.rst>`_
+     - COMMIT_ECO3
+     - ECO 3 stage on release 1.2's final database: insertion, repair and checks before the route; ROUTE_STAGE
+     - ROUTE_WNS
+     - 
+     - ROUTE_HOLD
+     - not read
+     - ROUTE_DRC
+     - 

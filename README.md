@@ -29,10 +29,14 @@ Release 1.3 is not made yet. Its RTL and bench are in the tree as patches
 (`eco/eco3_rtl.patch`, `eco/eco3_bench.patch`, applied after ECO 1's by
 `make eco3-src`) at commit dbc9032, and they pass the sign-off command's
 function checks at `eja_eco3` (lock, design, bench, coverage, mutants; run
-rtl3-1, `runs/rtl3-1.rst`). The layout is not made: the ECO 3 stage on
-release 1.2's final database is not written, so `make signoff` builds and
-signs off releases 1.0 to 1.2 only, and release 1.3 has no sign-off, views or
-own checks on a netlist. Releases 1.0 to 1.2 have both faults below.
+rtl3-1, `runs/rtl3-1.rst`). Its ECO 3 stage on release 1.2's final database
+(`flow/eco3.mk`, `flow/eco3_insert.py`) is written and has run as far as
+ROUTE_STATUS_SHORT (run eco3-1, `runs/eco3-1.rst`, commit COMMIT_ECO3): on its
+database before the route the sign-off command's equiv, rtl, structure,
+crossings, frozen and size checks pass. Release 1.3 has no whole sign-off, no
+views and no own checks on a final netlist yet, so `make signoff` now ends with
+the ECO 3 stage and `eja_eco3`'s sign-off, which no run has reached. Releases
+1.0 to 1.2 have both faults below.
 
 Release 1.3 mends two faults of the block:
 
@@ -242,7 +246,7 @@ since the design and bench are 1.1's; signoff-17 ran them again.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared; release run: SIGNOFF PASS, 30 checks, record compared | signoff-17, signoff-18, 81f6e8a |
 
 Release 1.3 figures come from run rtl3-1 (`runs/rtl3-1.rst`) at commit
-dbc9032, function runs only.
+dbc9032 (function runs) and run eco3-1 (`runs/eco3-1.rst`, ECO stage).
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
@@ -254,7 +258,9 @@ dbc9032, function runs only.
 | Coverage | 90% of lines and branches | 100% of lines (900), 99.7% of branches (331 of 332) | rtl3-1, dbc9032 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; the window's survivor is not proved for 1.3 (see Open items) | rtl3-1, dbc9032 |
 | Four-state simulation of the RTL | no unknown control output | pass, after its runs that must fail | rtl3-1, `make four-state-rtl-eco3`, dbc9032 |
-| Layout, timing, power, sign-off | SIGNOFF PASS at `eja_eco3` | not made | none |
+| Equivalence with 1.3's synthesized netlist, RTL match, structure, crossings, frozen, size, on the database before the route | pass | pass (equiv 6 of 6 items, rtl 6 of 6, frozen 7 of 7 with 166 removed cells excepted; cells_added 188, cells_moved 0) | eco3-1, COMMIT_ECO3 |
+| Every changed register's next state against 1.3's synthesized netlist in the stage's simulation (16,384 states) | equal, after a cut-back copy that must fail | 176 of 176 equal; the cut-back copy stops as it must | eco3-1, COMMIT_ECO3 |
+| Layout, timing, power, sign-off | SIGNOFF PASS at `eja_eco3` | not reached (see Open items) | eco3-1, COMMIT_ECO3 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 first estimate of about 50,000. Six lanes would be nearer that estimate but
@@ -265,23 +271,26 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 Release 1.3:
 
-- The layout is not made. The ECO 3 stage on release 1.2's final database
-  (the window's ready logic and the phase select of group 0, about twenty
-  gates, inserted by the method of release 1.1, then routed, repaired and
-  signed off at `eja_eco3` with `signoff/eja_eco3.toml`) is not written.
-  Rebuilding release 1.2's final database from an empty build folder takes
-  about five hours on this machine, most of it the ECO 1 stage's two routes.
-- The flow's synthesis of the 1.3 design renames the six phase registers
-  that drive the window and resampler (`loop_phase[0..4]_reg` and
-  `u_front_end.u_window.offset_reg` become
-  `u_back_end.u_timing.phase_q[18..23]_reg`) and no longer keeps 19 registers
-  of the resampler's Booth digits that release 1.1's synthesis kept. The ECO
-  stage must rename or rectify them so that the equivalence check pairs the
-  registers.
-- The phase select sits on the window's offset path, which had +31.9 ps of
-  setup at SS on release 1.0's final database (`u_front_end.u_window.offset_reg`
-  to `samples_p1[140]_reg`). Its slack on release 1.2, after the flavour
-  swaps, was not read.
+- No sign-off at `eja_eco3`. Run eco3-1 ROUTE_STATUS_LONG The stage's repair
+  after the route, fill, GDS and the whole sign-off with views and own checks
+  (`make signoff-eco3`) have not run. Rebuilding release 1.2's final database
+  from an empty build folder takes about three hours on this machine, and the
+  ECO 3 stage about two more, most of it two routes of the whole block.
+- Setup on the window's offset path: with release 1.2's extracted parasitics
+  on its own nets and placement estimates on the new ones, the paths from
+  `settings[47]_reg` through the new select to `samples_p1` read down to
+  -18.8 ps at SS before the route; the select costs release 1.2's tree about
+  30 ps. The flavour swaps after the last route are the planned mend; they
+  have not run.
+- The goal `cells_added` (at most 200, a target of this project's own in
+  `signoff/eja_eco3.toml`) had 188 before the route; the repair after the
+  route may add more. The 125 cells of the Booth digit cone come from the
+  removal of the 19 table registers, which the earlier estimate of about
+  twenty gates did not foresee.
+- The stage names the six phase registers as release 1.2 does
+  (`loop_phase[0..4]_reg`, `u_front_end.u_window.offset_reg`); the new
+  netlist calls them `u_back_end.u_timing.phase_q[18..23]_reg`, and the
+  sign-off command's equivalence check pairs them.
 - Mutants: the window's `below_newest` survivor (bit 5 of a candidate) is not
   proved for release 1.3. A beat taken with a group's step can leave the
   pointer below 16, and with no newest beat the mutant then lowers
@@ -444,7 +453,7 @@ Release 1.0:
 | `eco/` | patches of release 1.1 (ECO 1) to the RTL, testbench and `design.json` of release 1.0, applied by make to a copy under `build/eco1/src`; release 1.2 keeps 1.1's design; patches of release 1.3 (ECO 3), applied after ECO 1's to a copy under `build/eco3/src` |
 | `tb/` | self-checking testbench that plays the cases in `tests/cases/`, benches of the scan shift and four-state simulations, SRAM model for them |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, the ECO stage of release 1.1 (`flow/eco1.mk`) and the leakage ECO of release 1.2 (`flow/eco2.mk`: census, threshold-voltage swaps, guard band checks, and `make eco2-probe` of the swaps' unexplained misses), and release 1.3's patched copy, synthesis and latency search (`flow/eco3.mk`) |
+| `flow/` | Yosys and OpenROAD stages under make (synthesis to GDS, ECO by flavour swaps and buffers with its route checked in rounds, hand-off views), Python on OpenDB for scan and the ECO's detailed route, the ECO stage of release 1.1 (`flow/eco1.mk`) and the leakage ECO of release 1.2 (`flow/eco2.mk`: census, threshold-voltage swaps, guard band checks, and `make eco2-probe` of the swaps' unexplained misses), and release 1.3's patched copy, synthesis, latency search and ECO stage (`flow/eco3.mk`: the digit cone, the offset's select and the ready term inserted and checked by simulation signatures, `flow/eco3_insert.py`, `flow/eco3_signature.py`, `flow/eco3_rectify.sv`) |
 | `scripts/` | floorplan, scan and Vt check, scan shift and four-state simulations, the window's latency search, proofs of the surviving mutants and of release 1.1's counts at done, leakage report by corner and flavour, comparison of two releases' views, the probe's comparison of paths with release 1.1, layout picture, sign-off run summary, integration figures |
 | `signoff/` | sign-off configuration, the specification's limits, and `pending` (open sign-off items) |
 | `runs/` | table of runs and their records |
