@@ -282,11 +282,11 @@ uncertainty in.
      - not routed
      - 
    * - `eco3-1 <eco3-1.rst>`_
-     - COMMIT_ECO3
-     - ECO 3 stage on release 1.2's final database: insertion, repair and checks before the route; ROUTE_STAGE
-     - ROUTE_WNS
+     - 698d9a8
+     - ECO 3 stage on release 1.2's final database: insertion, repair and checks before the route (equiv, rtl, structure, crossings, frozen, size pass), route of the whole block and extraction; a chain move's 160 um scan hop broke an FFE path (mended in d081350, not rerun)
+     - -143.8 (extracted, SS)
      - 
-     - ROUTE_HOLD
+     - +7.0 (FF)
      - not read
-     - ROUTE_DRC
+     - 0 (router)
      - 

@@ -30,10 +30,12 @@ Release 1.3 is not made yet. Its RTL and bench are in the tree as patches
 `make eco3-src`) at commit dbc9032, and they pass the sign-off command's
 function checks at `eja_eco3` (lock, design, bench, coverage, mutants; run
 rtl3-1, `runs/rtl3-1.rst`). Its ECO 3 stage on release 1.2's final database
-(`flow/eco3.mk`, `flow/eco3_insert.py`) is written and has run as far as
-ROUTE_STATUS_SHORT (run eco3-1, `runs/eco3-1.rst`, commit COMMIT_ECO3): on its
-database before the route the sign-off command's equiv, rtl, structure,
-crossings, frozen and size checks pass. Release 1.3 has no whole sign-off, no
+(`flow/eco3.mk`, `flow/eco3_insert.py`) is written and has run as far as the
+route of the whole block and its extraction (run eco3-1, `runs/eco3-1.rst`,
+commit 698d9a8): on its database before the route the sign-off command's
+equiv, rtl, structure, crossings, frozen and size checks pass, and the route
+ended with no violation, but its extraction read -143.8 ps of setup, caused by
+the stage's chain balance, which commit d081350 mends (see Open items). Release 1.3 has no whole sign-off, no
 views and no own checks on a final netlist yet, so `make signoff` now ends with
 the ECO 3 stage and `eja_eco3`'s sign-off, which no run has reached. Releases
 1.0 to 1.2 have both faults below.
@@ -258,9 +260,9 @@ dbc9032 (function runs) and run eco3-1 (`runs/eco3-1.rst`, ECO stage).
 | Coverage | 90% of lines and branches | 100% of lines (900), 99.7% of branches (331 of 332) | rtl3-1, dbc9032 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; the window's survivor is not proved for 1.3 (see Open items) | rtl3-1, dbc9032 |
 | Four-state simulation of the RTL | no unknown control output | pass, after its runs that must fail | rtl3-1, `make four-state-rtl-eco3`, dbc9032 |
-| Equivalence with 1.3's synthesized netlist, RTL match, structure, crossings, frozen, size, on the database before the route | pass | pass (equiv 6 of 6 items, rtl 6 of 6, frozen 7 of 7 with 166 removed cells excepted; cells_added 188, cells_moved 0) | eco3-1, COMMIT_ECO3 |
-| Every changed register's next state against 1.3's synthesized netlist in the stage's simulation (16,384 states) | equal, after a cut-back copy that must fail | 176 of 176 equal; the cut-back copy stops as it must | eco3-1, COMMIT_ECO3 |
-| Layout, timing, power, sign-off | SIGNOFF PASS at `eja_eco3` | not reached (see Open items) | eco3-1, COMMIT_ECO3 |
+| Equivalence with 1.3's synthesized netlist, RTL match, structure, crossings, frozen, size, on the database before the route | pass | pass (equiv 6 of 6 items, rtl 6 of 6, frozen 7 of 7 with 166 removed cells excepted; cells_added 188, cells_moved 0) | eco3-1, 698d9a8 |
+| Every changed register's next state against 1.3's synthesized netlist in the stage's simulation (16,384 states) | equal, after a cut-back copy that must fail | 176 of 176 equal; the cut-back copy stops as it must | eco3-1, 698d9a8 |
+| Layout, timing, power, sign-off | SIGNOFF PASS at `eja_eco3` | not reached (see Open items) | eco3-1, 698d9a8 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 first estimate of about 50,000. Six lanes would be nearer that estimate but
@@ -271,17 +273,24 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 Release 1.3:
 
-- No sign-off at `eja_eco3`. Run eco3-1 ROUTE_STATUS_LONG The stage's repair
-  after the route, fill, GDS and the whole sign-off with views and own checks
-  (`make signoff-eco3`) have not run. Rebuilding release 1.2's final database
+- No sign-off at `eja_eco3`. Run eco3-1 routed the stage's database (0
+  violations in 2,889 s), and its extraction read a worst setup of -143.8 ps at
+  SS on release 1.2's FFE path from
+  `u_front_end.u_ctle.g_lane[4].u_sop.samples[31]_reg`: the chain balance had
+  linked a flip-flop 160 um away onto that register's output (7.0 fF in 1.2,
+  34.2 fF after). Commit d081350 takes the move that adds the least scan wire
+  and stops on a new hop over 30 um; the stage has not been routed with it. The
+  repair after the route, fill, GDS and the whole sign-off with views and own
+  checks (`make signoff-eco3`) have not run on a good database. Rebuilding release 1.2's final database
   from an empty build folder takes about three hours on this machine, and the
   ECO 3 stage about two more, most of it two routes of the whole block.
 - Setup on the window's offset path: with release 1.2's extracted parasitics
   on its own nets and placement estimates on the new ones, the paths from
   `settings[47]_reg` through the new select to `samples_p1` read down to
   -18.8 ps at SS before the route; the select costs release 1.2's tree about
-  30 ps. The flavour swaps after the last route are the planned mend; they
-  have not run.
+  30 ps. The flavour swaps after the last route are the planned mend; on
+  eco3-1's flawed database they did not reach the offset paths, whose
+  post-route slack was not read.
 - The goal `cells_added` (at most 200, a target of this project's own in
   `signoff/eja_eco3.toml`) had 188 before the route; the repair after the
   route may add more. The 125 cells of the Booth digit cone come from the
