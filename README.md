@@ -491,8 +491,9 @@ on the idle machine at commit 4137fab, 14 min 16 s at commit f3d241f on
 5 cores beside a routing run, 8 min 21 s at commit 622eb40 on 9 cores
 beside release 1.0's flow, 5 min 52 s on the idle machine at commit
 ea1b621, 9 min 36 s at commit 7cc70eb on 9 cores beside release 1.2's
-release run, and 11 min 36 s at commit dbc9032 on 9 cores of the idle
-machine, with release 1.3's function run and latency search added.
+release run, 11 min 36 s at commit dbc9032 on 9 cores of the idle
+machine, with release 1.3's function run and latency search added, and 9 min
+43 s at commit d081350 on 9 cores beside release 1.2's ECO 2 stage.
 
 `make signoff` builds release 1.0 through every stage to GDS and signs it
 off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
