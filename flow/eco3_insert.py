@@ -491,6 +491,7 @@ for bit, register in pointer_registers.items():
 idle_register = find_inst("record_idle_reg")
 record_slack(idle_register, "D")
 idle_clone = odb.dbInst.create(block, idle_register.getMaster(), "eco3_record_idle_clone")
+idle_clone.setLocation(*offset_register.getLocation())  # where the chain balance below reads it
 for pin in ("CLK", "SE"):
     idle_clone.findITerm(pin).connect(idle_register.findITerm(pin).getNet())
     touched.add(idle_register.findITerm(pin).getNet().getName())
@@ -816,6 +817,8 @@ while spread() > spread_limit:
         flops = donor["flops"]
         for i in range(1, len(flops) - 1):
             name = flops[i]
+            if name.startswith("eco3_"):
+                continue
             saving = hop(flops[i - 1], name) + hop(name, flops[i + 1]) - hop(flops[i - 1], flops[i + 1])
             for position in range(1, len(target)):
                 added = hop(target[position - 1], name) + hop(name, target[position])
