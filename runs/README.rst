@@ -290,3 +290,12 @@ uncertainty in.
      - not read
      - 0 (router)
      - 
+   * - `eco3-2 <eco3-2.rst>`_
+     - 3afcdca
+     - ECO 3 insertion, repair and checks before the route with the mended chain balance; not routed
+     - -120.6 (placement estimate, SS)
+     - 
+     - +12.1 (estimate, FF)
+     - not read
+     - not routed
+     - 

@@ -279,7 +279,13 @@ Release 1.3:
   `u_front_end.u_ctle.g_lane[4].u_sop.samples[31]_reg`: the chain balance had
   linked a flip-flop 160 um away onto that register's output (7.0 fF in 1.2,
   34.2 fF after). Commit d081350 takes the move that adds the least scan wire
-  and stops on a new hop over 30 um; the stage has not been routed with it. The
+  and stops on a new hop over 30 um. With it (run eco3-2, `runs/eco3-2.rst`,
+  commit 3afcdca) the insertion's moves shorten the scan wire and the longest
+  new hop is 29.4 um; the stage has not been routed with it. On placement
+  estimates its worst path is now release 1.2's path into
+  `u_front_end.u_window.window_ready_reg` through the loop carry nets (-120.6
+  ps), whose drivers (an OR3x1 and an AO21x1) carry the taps of the ready
+  term (11.4 fF and 9.4 fF); it was not read with extracted parasitics. The
   repair after the route, fill, GDS and the whole sign-off with views and own
   checks (`make signoff-eco3`) have not run on a good database. Rebuilding release 1.2's final database
   from an empty build folder takes about three hours on this machine, and the
