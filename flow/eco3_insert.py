@@ -18,7 +18,7 @@ Every changed register's next state is then compared with the patched netlist's 
 signatures (flow/eco3_signature.py), and the stage stops on a difference. New cells go into free
 sites near the cells that they connect to, and no cell of release 1.2 moves. Run by make
 (flow/eco3.mk); writes 5_eco_inserted.odb and the ECO's reports, among them the removed cells.
-Its helpers for copying cells and for taps follow flow/eco1_insert.py, which stays as it is so
+Its functions for copying cells and for taps follow flow/eco1_insert.py, which stays as it is so
 that release 1.1's stage input is unchanged.
 """
 
