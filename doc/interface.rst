@@ -395,7 +395,7 @@ Resets
    * - APB access while the core is in reset
      - Completes at once (one wait state at most) with an error response and no effect.
    * - APB access pending when ``core_rst_n`` falls
-     - Completes with an error response, unless the core answered it before its reset took effect (within three ``core_clk`` cycles of the fall). Such an access completes normally. A write that had already reached the core is undone by the reset.
+     - Completes with an error response. An access that the core answered before its reset took effect (within three ``core_clk`` cycles of the fall) may complete normally instead. A write that had already reached the core is undone by the reset.
    * - APB access in the first ``pclk`` cycle after ``core_rst_n`` rises
      - Error response, no effect. The bridge still holds the core reset notice until its handshake with the core ends, which takes several ``pclk`` cycles.
    * - Core reset shorter than a ``pclk`` period

@@ -316,11 +316,6 @@ Release 1.3:
 - The bench measures the latency of every line of `latency.txt`, while the
   specification leaves out a first beat held through the drain of the record
   before (24 to 25 cycles). No latency case has records back to back.
-- The `APB access pending when core_rst_n falls` row of the EJA interface
-  (section Resets) says that an access the core answered before its reset
-  took effect completes normally. If the core's answer and its reset notice
-  reach the bridge's synchronizers in the same `pclk` cycle, the notice wins
-  and the access ends with an error. No bench run covers that cycle.
 
 Release 1.2:
 
