@@ -106,6 +106,7 @@ before = {inst.getName(): inst.getLocation() for inst in block.getInsts()}
 tcl("global_route -start_incremental")
 
 new_cells = []
+resized = []
 touched = set()
 
 
@@ -457,9 +458,11 @@ def carry_net(target, label, wanted):
         new_cells.append(inverter_cell)
         tap_sites[inverter_cell.getName()] = net.getName()
         return inverter_cell.findITerm("Y").getNet()
-    # a tap beside the driver, so that the carry's own paths see one short wire more
+    # a tap beside the driver, whatever the net's slack, so that the carry's own paths see one
+    # short wire and one small pin more (without it the ready cells' two pins and their wire made
+    # the window_ready path of release 1.2 80 ps slower on placement estimates, run eco3-2)
     slacks[net.getName()] = 0.0
-    return net
+    return tap(net)
 
 
 rectify = Netlist(os.environ["ECO3_RECTIFY"])
@@ -499,7 +502,18 @@ idle_clone.findITerm("D").connect(tap(idle_register.findITerm("D").getNet()))
 touched.add(idle_register.findITerm("D").getNet().getName())
 idle_clone.findITerm("QN").connect(new_net("eco3_record_idle_n"))
 new_cells.append(idle_clone)
-record_slack(find_inst("settings[47]_reg"), "QN")
+# The select's slow input, the shadow's PHASE_INIT[23] beside the offset register, now starts the
+# offset's path too; the shadow register takes the offset register's flavour (run eco3-2: an RVT
+# shadow register left the path 19 ps short on release 1.2's extracted wires). Its place, name
+# and pins stay.
+shadow_register = find_inst("settings[47]_reg")
+record_slack(shadow_register, "QN")
+shadow_master = shadow_register.getMaster().getName()
+if shadow_master != offset_register.getMaster().getName():
+    if shadow_register.getMaster().getWidth() != offset_register.getMaster().getWidth():
+        fail(f"settings[47]_reg ({shadow_master}) and the offset register differ in width")
+    shadow_register.swapMaster(offset_register.getMaster())
+    resized.append((plain(shadow_register.getName()), shadow_master, offset_register.getMaster().getName()))
 idle_inverter = odb.dbInst.create(block, db.findMaster(os.environ["ECO3_INVERTER"]), "eco3_select_inverter")
 idle_inverter.findITerm("A").connect(idle_clone.findITerm("QN").getNet())
 idle_inverter.findITerm("Y").connect(new_net("eco3_record_idle"))
@@ -949,6 +963,8 @@ with open(f"{reports}/eco3_insert.txt", "w") as summary:
     summary.write(f"cells removed: {len(removed)} ({len(table_registers)} table registers and"
                   f" {len(removed) - len(table_registers)} cells that only they and the old digit logic read)\n")
     summary.write(f"cells of release 1.2 moved: {len(moved)}\n")
+    for name, before_master, after_master in resized:
+        summary.write(f"resized: {name} from {before_master} to {after_master}\n")
     summary.write(f"offset: {len(window_loads)} window loads behind the select, {len(phase_loads)} accumulator loads"
                   f" on phase_q[23]\n")
     summary.write(f"nets rewired and to be routed again: {len(touched)}\n")
