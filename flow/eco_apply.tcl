@@ -45,8 +45,9 @@ utl::info FLW 39 "$applied swaps applied"
 
 set buffers [eco_list 5_eco_buffers.txt]
 if {![llength $buffers]} {
+  # A script's top level cannot return, so the session ends here.
   write_db $out/5_eco_placed.odb
-  return
+  exit
 }
 
 # buffers
