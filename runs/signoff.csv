@@ -52,3 +52,22 @@ eja_eco2,setup_slack_ns,0.004197
 eja_eco2,synth_cells,85326
 eja_eco2,timed_endpoints,34334
 eja_eco2,wire_length_um,577673
+eja_eco3,bench_cdr_latency_cycles,13
+eja_eco3,bench_symbols_per_cycle,7.9721
+eja_eco3,bench_symbols_per_cycle_n127,7.8992
+eja_eco3,bench_symbols_per_cycle_n33,7.9012
+eja_eco3,bench_symbols_per_cycle_n46,7.9092
+eja_eco3,bench_workload_end_ns,46102
+eja_eco3,cell_area_um2,12627.1
+eja_eco3,core_area_um2,41146.1
+eja_eco3,die_area_um2,42965.9
+eja_eco3,excepted_endpoints,700
+eja_eco3,exceptions,22
+eja_eco3,hold_slack_ns,0.006712
+eja_eco3,max_delays_ns,11
+eja_eco3,period_ns,1
+eja_eco3,power_mw,49.4317
+eja_eco3,setup_slack_ns,0.003014
+eja_eco3,synth_cells,85603
+eja_eco3,timed_endpoints,34258
+eja_eco3,wire_length_um,580760

@@ -25,20 +25,23 @@ purple, registers and APB black. Other cells are light grey.
 
 ## Status
 
-Release 1.3 is not made yet. Its RTL and bench are in the tree as patches
-(`eco/eco3_rtl.patch`, `eco/eco3_bench.patch`, applied after ECO 1's by
-`make eco3-src`) at commit dbc9032, and they pass the sign-off command's
-function checks at `eja_eco3` (lock, design, bench, coverage, mutants; run
-rtl3-1, `runs/rtl3-1.rst`). Its ECO 3 stage on release 1.2's final database
-(`flow/eco3.mk`, `flow/eco3_insert.py`) is written and has run as far as the
-route of the whole block and its extraction (run eco3-1, `runs/eco3-1.rst`,
-commit 698d9a8): on its database before the route the sign-off command's
-equiv, rtl, structure, crossings, frozen and size checks pass, and the route
-ended with no violation, but its extraction read -143.8 ps of setup, caused by
-the stage's chain balance, which commit d081350 mends (see Open items). Release 1.3 has no whole sign-off, no
-views and no own checks on a final netlist yet, so `make signoff` now ends with
-the ECO 3 stage and `eja_eco3`'s sign-off, which no run has reached. Releases
-1.0 to 1.2 have both faults below.
+Release 1.3 is signed off in a working build folder, not yet from an empty
+one: the design, ECO patches, constraints, flow and sign-off configuration of
+commit 78ee4d1. Its RTL and bench are patches (`eco/eco3_rtl.patch`,
+`eco/eco3_bench.patch`, applied after ECO 1's by `make eco3-src`) at commit
+dbc9032 (function runs: run rtl3-1, `runs/rtl3-1.rst`). Its ECO 3 stage
+(`flow/eco3.mk`, `flow/eco3_insert.py`) ran on release 1.2's final database,
+rebuilt from release 1.0's in run eco3-1's build folder, in run eco3-3
+(`runs/eco3-3.rst`): insertion, a route of the whole block with no
+violation, the repair after the route (flavour swaps only), fill and GDS.
+Its sign-off at `eja_eco3`, signoff-20 (`make signoff-eco3
+SIGNOFF_ARGS=--record`, `runs/signoff-20.rst`), ended SIGNOFF PASS in both
+modes at SS, TT and FF with the lock compared, and the project's own checks
+passed on its final netlist. The run before it on the same database,
+signoff-19, passed every check but the record, since `runs/signoff.csv` had
+no row for the level yet. No `make signoff` from an empty build folder has
+run for release 1.3 (about eight hours on this machine), and no release run
+(see Open items). Releases 1.0 to 1.2 have both faults below.
 
 Release 1.3 mends two faults of the block:
 
@@ -248,7 +251,8 @@ since the design and bench are 1.1's; signoff-17 ran them again.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared; release run: SIGNOFF PASS, 30 checks, record compared | signoff-17, signoff-18, 81f6e8a |
 
 Release 1.3 figures come from run rtl3-1 (`runs/rtl3-1.rst`) at commit
-dbc9032 (function runs) and run eco3-1 (`runs/eco3-1.rst`, ECO stage).
+dbc9032 (function runs) and run eco3-3 (`runs/eco3-3.rst`, ECO stage and
+sign-offs 19 and 20) at commits cb2ade6 and 78ee4d1.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
@@ -260,9 +264,17 @@ dbc9032 (function runs) and run eco3-1 (`runs/eco3-1.rst`, ECO stage).
 | Coverage | 90% of lines and branches | 100% of lines (900), 99.7% of branches (331 of 332) | rtl3-1, dbc9032 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; the window's survivor is not proved for 1.3 (see Open items) | rtl3-1, dbc9032 |
 | Four-state simulation of the RTL | no unknown control output | pass, after its runs that must fail | rtl3-1, `make four-state-rtl-eco3`, dbc9032 |
-| Equivalence with 1.3's synthesized netlist, RTL match, structure, crossings, frozen, size, on the database before the route | pass | pass (equiv 6 of 6 items, rtl 6 of 6, frozen 7 of 7 with 166 removed cells excepted; cells_added 188, cells_moved 0) | eco3-1, 698d9a8 |
-| Every changed register's next state against 1.3's synthesized netlist in the stage's simulation (16,384 states) | equal, after a cut-back copy that must fail | 176 of 176 equal; the cut-back copy stops as it must | eco3-1, 698d9a8 |
-| Layout, timing, power, sign-off | SIGNOFF PASS at `eja_eco3` | not reached (see Open items) | eco3-1, 698d9a8 |
+| Every changed register's next state against 1.3's synthesized netlist in the stage's simulation (16,384 states) | equal, after a cut-back copy that must fail | 176 of 176 equal; the cut-back copy stops as it must | eco3-3, cb2ade6 |
+| Equivalence with 1.3's synthesized netlist, RTL match | pass | pass (7,795 registers against the netlist, 7,910 against the RTL) | signoff-20, 78ee4d1 |
+| Cells added, removed, moved | at most 200 added (this project's own goal), none moved | 191 added (182 by the insertion, 9 by its repair before the route), 166 removed, 0 moved, 80 resized in place; 45,370 nets rerouted | signoff-20, 78ee4d1 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged but for the ECO's cells and the 166 removed | unchanged (7 of 7 items) | signoff-20, 78ee4d1 |
+| Setup at 1.0 GHz, SS, extracted | no negative slack | +3.0 ps (-27.8 ps after the route, before 80 flavour swaps) | signoff-20, 78ee4d1 |
+| Hold, FF, extracted, both modes | no negative slack | +6.7 ps | signoff-20, 78ee4d1 |
+| Slew, capacitance, clock slew, port skew | within the limits | none over (worst slew 316.3 ps at SS against 320); clock slew 57.2 ps, port skew 20.0 ps | signoff-20, 78ee4d1 |
+| Leakage at TT, power (workload, 1.0 GHz, TT) | at most 0.73 mW and 49.86 mW | 0.642 mW, 49.43 mW | signoff-20, 78ee4d1 |
+| Routing, DRC, LVS, IR drop | as 1.2 | pass; router 0 violations; 1.10% on VDD | signoff-20, 78ee4d1 |
+| Scan shift and four-state simulation of the final netlist | pass, each after runs that must fail | pass (16 of 16 chains) | eco3-3, `make own-checks-eco3`, 78ee4d1 |
+| Sign-off | SIGNOFF PASS at `eja_eco3` | SIGNOFF PASS, 29 checks, lock compared (signoff-19 before it: record failed, as the level had no recorded figures) | signoff-20, 78ee4d1 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 first estimate of about 50,000. Six lanes would be nearer that estimate but
@@ -273,35 +285,14 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 Release 1.3:
 
-- No sign-off at `eja_eco3`. Run eco3-1 routed the stage's database (0
-  violations in 2,889 s), and its extraction read a worst setup of -143.8 ps at
-  SS on release 1.2's FFE path from
-  `u_front_end.u_ctle.g_lane[4].u_sop.samples[31]_reg`: the chain balance had
-  linked a flip-flop 160 um away onto that register's output (7.0 fF in 1.2,
-  34.2 fF after). Commit d081350 takes the move that adds the least scan wire
-  and stops on a new hop over 30 um. With it (run eco3-2, `runs/eco3-2.rst`,
-  commit 3afcdca) the insertion's moves shorten the scan wire and the longest
-  new hop is 29.4 um; the stage has not been routed with it. On placement
-  estimates its worst path is now release 1.2's path into
-  `u_front_end.u_window.window_ready_reg` through the loop carry nets (-120.6
-  ps), whose drivers (an OR3x1 and an AO21x1) carry the taps of the ready
-  term (11.4 fF and 9.4 fF); it was not read with extracted parasitics. The
-  repair after the route, fill, GDS and the whole sign-off with views and own
-  checks (`make signoff-eco3`) have not run on a good database. Rebuilding release 1.2's final database
-  from an empty build folder takes about three hours on this machine, and the
-  ECO 3 stage about two more, most of it two routes of the whole block.
-- Setup on the window's offset path: with release 1.2's extracted parasitics
-  on its own nets and placement estimates on the new ones, the paths from
-  `settings[47]_reg` through the new select to `samples_p1` read down to
-  -18.8 ps at SS before the route; the select costs release 1.2's tree about
-  30 ps. The flavour swaps after the last route are the planned mend; on
-  eco3-1's flawed database they did not reach the offset paths, whose
-  post-route slack was not read.
-- The goal `cells_added` (at most 200, a target of this project's own in
-  `signoff/eja_eco3.toml`) had 188 before the route; the repair after the
-  route may add more. The 125 cells of the Booth digit cone come from the
-  removal of the 19 table registers, which the earlier estimate of about
-  twenty gates did not foresee.
+- No `make signoff` from an empty build folder has run for release 1.3. The
+  ECO 3 stage read release 1.2's final database as rebuilt in run eco3-1's
+  build folder, and sign-offs 19 and 20 ran in that folder.
+- The chain balance of the ECO 3 stage moves six flip-flops between chains
+  by scan wire alone. One of them starts an FFE path, and the load of its new
+  scan successor cost that path about 28 ps of setup after the route, which
+  the repair's flavour swaps won back (final +3.0 ps). The balance does not
+  read the slack of the flip-flops it moves.
 - The stage names the six phase registers as release 1.2 does
   (`loop_phase[0..4]_reg`, `u_front_end.u_window.offset_reg`); the new
   netlist calls them `u_back_end.u_timing.phase_q[18..23]_reg`, and the
