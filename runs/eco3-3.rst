@@ -62,8 +62,7 @@ route then gave +3.0 ps (21 swaps).
 
 .. image:: routed-eco3-3.png
 
-The routed design, cells only, with the ECO's cells in green (the Booth digit cone beside the
-resampler, the select and the ready term by the window).
+The routed design, cells only, with the ECO's cells in green (most of them the Booth digit cone).
 
 Sign-off
 --------
