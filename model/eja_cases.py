@@ -479,11 +479,12 @@ def check_case(name, lanes=8, release=RELEASES[0]):
             faults.append(f"output.hex group {index}: file {expected:023x}, model {modelled:023x}")
             if len(faults) > 20:
                 break
-    latency_file = os.path.join(directory, "latency.txt")
-    if os.path.exists(latency_file):
-        expected = [tuple(int(v) for v in line.split()) for line in read_lines(latency_file)]
-        if expected != latency_pairs(device):
-            faults.append("latency.txt differs from the model")
+    for file_name, pairs in (("latency.txt", latency_pairs), ("newest_beat.txt", newest_beat_pairs)):
+        path = os.path.join(directory, file_name)
+        if os.path.exists(path):
+            expected = [tuple(int(v) for v in line.split()) for line in read_lines(path)]
+            if expected != pairs(device):
+                faults.append(f"{file_name} differs from the model")
     return faults
 
 
@@ -492,4 +493,13 @@ def latency_pairs(device):
     for trace, offset in zip(device.traces, device.output_offsets):
         for beat, group in trace.latency_groups():
             pairs.append((trace.first_beat + beat, offset + group))
+    return pairs
+
+
+def newest_beat_pairs(device):
+    """(output line, input line) of the newest beat that each group needs."""
+    pairs = []
+    for trace, offset in zip(device.traces, device.output_offsets):
+        for group, beat in trace.newest_beats():
+            pairs.append((offset + group, trace.first_beat + beat))
     return pairs

@@ -277,6 +277,15 @@ class RecordTrace:
             result.append((beat, (j - PRE_CURSORS) // lanes))
         return result
 
+    def newest_beats(self):
+        """(g, beat) of the newest beat that group g samples, for groups that need no sample past E."""
+        result = []
+        for group in self.groups:
+            newest = group.pointer + 2 * self.lanes + 1
+            if newest <= self.last_sample:
+                result.append((group.index, newest // SAMPLES_PER_BEAT))
+        return result
+
 
 # Datapath
 

@@ -201,6 +201,10 @@ class Case:
         if self.latency:
             pairs = rc.latency_pairs(device)
             put("latency.txt", [f"{beat} {group}" for beat, group in pairs], ["// beat group, both decimal"])
+        # Release 1.0's cases stay as they were released, and its bench reads no such file.
+        if self.release != "1.0":
+            pairs = rc.newest_beat_pairs(device)
+            put("newest_beat.txt", [f"{group} {beat}" for group, beat in pairs], ["// group beat, both decimal"])
         return device, commands
 
 

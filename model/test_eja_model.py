@@ -656,6 +656,37 @@ def test_latency_group_needs_no_beat_beyond_the_next():
         assert needed <= 16 * (beat + 2) - 1
 
 
+# Newest beat of each group
+
+def test_newest_beat_holds_the_last_sample_that_a_group_needs():
+    device = rc.replay("record_end", release="1.1")
+    pairs = dict(rc.newest_beat_pairs(device))
+    left_out = 0
+    for trace, offset in zip(device.traces, device.output_offsets):
+        for group in trace.groups:
+            newest = group.pointer + 2 * 8 + 1
+            line = offset + group.index
+            if newest > trace.last_sample:
+                # only the last group of a record can reach past E
+                assert group.last and line not in pairs
+                left_out += 1
+            else:
+                assert pairs[line] == trace.first_beat + newest // 16
+    assert left_out > 0 and len(pairs) > 500
+
+
+def test_check_notices_a_wrong_newest_beat(tmp_path):
+    target = tmp_path / "small"
+    shutil.copytree(rc.case_path("small", "1.1"), target)
+    corrupt(target / "newest_beat.txt", lambda line: line.startswith("20 "), lambda line: "20 0")
+    assert rc.check_case(str(target), release="1.1") == ["newest_beat.txt differs from the model"]
+
+
+def test_release_1_0_cases_have_no_newest_beat_file():
+    for name in CASES:
+        assert not os.path.exists(os.path.join(rc.case_path(name), "newest_beat.txt"))
+
+
 # Workload and behaviour
 
 def test_workload_locks_with_few_symbol_errors():
