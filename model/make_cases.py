@@ -693,6 +693,54 @@ def case_latency(release):
     return case
 
 
+# Records of the bubble case: seed, FREQ_INIT and loop. A FREQ_INIT of -2^22 with the loop off
+# steps the pointer by 14 at every fourth group, so the window runs a beat ahead of the groups
+# and a group can start without the newest beat. +2^22 steps by 18 and runs the window short.
+BUBBLE_RECORDS = (
+    (4101, -(1 << 22), False),
+    (4102, 1 << 22, False),
+    (4103, 0, True),
+)
+BUBBLE_BEATS = 480
+
+
+def case_bubbles(release):
+    case = Case("bubbles", [
+        f"{len(BUBBLE_RECORDS)} records of {BUBBLE_BEATS} beats of random samples, output always ready, with an input",
+        "bubble after every 29 to 61 beats: two ID reads between the B commands of a record.",
+        "FREQ_INIT -2^22 and +2^22 with the loop off, then KP = 9 with KP_EN alone from PHASE_INIT near the wrap.",
+    ], release)
+    case.stall(False)
+    for seed, freq, loop in BUBBLE_RECORDS:
+        generator = random.Random(seed)
+        phase = generator.randint(-(1 << 18), (1 << 18) - 1) % (1 << 24)
+        settings = Settings(phase_init=phase, freq_init=freq, kp=9, kp_enable=loop)
+        samples = [generator.randint(-128, 127) for _ in range(SAMPLES_PER_BEAT * BUBBLE_BEATS)]
+        case.settings(settings)
+        case.add_beats(samples)
+        left = BUBBLE_BEATS
+        chunks = 0
+        while left:
+            # The first four beats of a chunk are taken before the reads start, and two reads
+            # outlast the rest of it, so the input runs dry after each chunk.
+            chunk = min(left, generator.randint(29, 61))
+            case.send(chunk)
+            left -= chunk
+            chunks += 1
+            if left:
+                case.read(ID)
+                case.read(ID)
+        case.wait()
+        case.summary.append(f"seed {seed}: FREQ_INIT {freq}, loop {'on' if loop else 'off'}, {chunks} chunks")
+
+    device, _ = case.build()
+    for (seed, freq, _), trace in zip(BUBBLE_RECORDS, device.traces):
+        steps = pointer_steps(trace)
+        case.summary.append(f"seed {seed}: {len(trace.groups)} groups, steps of 14 {steps.count(14)},"
+                            f" of 18 {steps.count(18)}")
+    return case
+
+
 CASES = {
     "small": case_small,
     "workload": case_workload,
@@ -708,6 +756,7 @@ RELEASE_CASES = {
     "1.3": {
         "phase_init": case_phase_init,
         "latency": case_latency,
+        "bubbles": case_bubbles,
     },
 }
 
