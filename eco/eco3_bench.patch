@@ -1,13 +1,15 @@
 # Release 1.3, ECO 3: the bench and design description of the mended design. The workload run
 # plays the case latency of tests/cases/release_1_3 after its own case, prints the end of its own
 # activity and the worst CDR loop latency over both cases, and the new run phase_init sends
-# records back to back, each with PHASE_INIT written during the record before. design.json names
-# the patched copies under build/eco3/src and both folders of cases. Applied by make
-# (flow/eco3.mk) after the patches of ECO 1 to a copy of the repository under build/eco3/src
-# with patch -p1.
+# records back to back, each with PHASE_INIT written during the record before. While the output
+# is always ready, every run checks the edge at which each group enters P1 against the newest
+# beat that it needs (newest_beat.txt), and the new run bubbles sends input bubbles at which a
+# group can start from the older beats alone. design.json names the patched copies under
+# build/eco3/src and both folders of cases. Applied by make (flow/eco3.mk) after the patches of
+# ECO 1 to a copy of the repository under build/eco3/src with patch -p1.
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 21:32:27.783449429 +0000
-+++ b/design.json	2026-12-24 23:18:04.512432954 +0000
+--- a/design.json	2026-12-25 09:35:55.762395525 +0000
++++ b/design.json	2026-12-25 09:36:57.205297934 +0000
 @@ -1,30 +1,30 @@
  {
    "top": "eja",
@@ -79,20 +81,28 @@ diff -ruN a/design.json b/design.json
        "+test=lms +cases=tests/cases/release_1_1",
        "+test=lms +stall=1 +seed=3 +cases=tests/cases/release_1_1",
        "+test=patterns +stall=1 +seed=5 +cases=tests/cases/release_1_1",
-@@ -49,7 +49,8 @@
+@@ -49,7 +49,9 @@
        "+test=rounding +cases=tests/cases/release_1_1",
        "+test=apb +cases=tests/cases/release_1_1",
        "+test=core_reset +cases=tests/cases/release_1_1",
 -      "+test=apb_reset +cases=tests/cases/release_1_1"
 +      "+test=apb_reset +cases=tests/cases/release_1_1",
-+      "+test=phase_init +cases=tests/cases/release_1_3"
++      "+test=phase_init +cases=tests/cases/release_1_3",
++      "+test=bubbles +cases=tests/cases/release_1_3"
      ]
    },
    "spec": "doc/specification.rst",
 diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
---- a/tb/eja_tb.sv	2026-12-24 21:32:27.783789445 +0000
-+++ b/tb/eja_tb.sv	2026-12-25 00:32:22.599345377 +0000
-@@ -95,6 +95,7 @@
+--- a/tb/eja_tb.sv	2026-12-25 09:35:55.762763744 +0000
++++ b/tb/eja_tb.sv	2026-12-25 09:38:20.967933814 +0000
+@@ -91,10 +91,14 @@
+   localparam real THROUGHPUT_BOUND = 7.8;
+   localparam int LATENCY_BOUND = 16;
+ 
++  // Advances from P1 to the output register (P2 to P4, P4A, P5 to P11)
++  localparam int STAGES_TO_OUTPUT = 11;
++
+   // Run options
    string test_name = "";
    string run_name = "";
    string case_root = "tests/cases";
@@ -100,7 +110,65 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
    string case_name = "";
    int stall_forced = 0;
    int seed = 1;
-@@ -463,19 +464,50 @@
+@@ -113,6 +117,7 @@
+   int record_last_group [$];
+   int latency_beat [$];
+   int latency_group [$];
++  int newest_beat [$];
+ 
+   // Script
+   string command_kind [$];
+@@ -154,6 +159,7 @@
+   logic [88:0] out_held = '0;
+   longint group_first_edge [$];
+   longint group_taken_edge [$];
++  int entry_checked = 0;
+ 
+   // Record end rule of s_axis_tready
+   int draining_record [$];
+@@ -414,6 +420,41 @@
+     if (latency_beat.size() == 0) fail($sformatf("%s holds no beat", path));
+   endtask
+ 
++  // Newest beat of each group, -1 for a group without a line
++  task automatic load_newest_beats(input string path);
++    int fd;
++    int line_number;
++    string line;
++    string text;
++    int group;
++    int beat;
++    int lines;
++    fd = $fopen(path, "r");
++    if (fd == 0) fail($sformatf("cannot open %s", path));
++    foreach (group_line[i]) newest_beat.push_back(-1);
++    line_number = 0;
++    lines = 0;
++    line = "";
++    while ($fgets(line, fd) > 0) begin
++      line_number++;
++      text = trimmed(line);
++      line = "";
++      if (text.len() == 0 || is_comment(text)) continue;
++      split_words(text);
++      if (words.size() != 2 || !is_decimal(words[0]) || !is_decimal(words[1]))
++        fail($sformatf("%s line %0d is not 'group beat': '%s'", path, line_number, text));
++      group = words[0].atoi();
++      beat = words[1].atoi();
++      if (group >= group_line.size() || beat >= beat_line.size() || beat_record[beat] != group_record[group])
++        fail($sformatf("%s line %0d: beat %0d is not in the record of group %0d", path, line_number, beat,
++                       group));
++      newest_beat[group] = beat;
++      lines++;
++    end
++    $fclose(fd);
++    if (lines == 0) fail($sformatf("%s holds no group", path));
++  endtask
++
+   // Records from the tlast bits of both files
+   task automatic find_records();
+     int record;
+@@ -463,19 +504,52 @@
                         command_line[index]));
    endtask
  
@@ -113,6 +181,7 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
      load_hex({folder, "/output.hex"}, 1'b0);
      load_script({folder, "/script.txt"});
      find_records();
++    load_newest_beats({folder, "/newest_beat.txt"});
      check_count_reads(folder);
 -    if (test_name == "workload") load_latency({folder, "/latency.txt"});
 +    if (case_name == "workload" || case_name == "latency") load_latency({folder, "/latency.txt"});
@@ -132,6 +201,7 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
 +    record_last_group.delete();
 +    latency_beat.delete();
 +    latency_group.delete();
++    newest_beat.delete();
 +    command_kind.delete();
 +    command_address.delete();
 +    command_data.delete();
@@ -154,7 +224,60 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
    // -------------------------------------------------------------------------
    // Register table of the interface document
  
-@@ -1551,32 +1583,81 @@
+@@ -644,7 +718,10 @@
+     // First appearance of a group at the port
+     if (core_rst_n && m_axis_tvalid && !out_valid_seen) begin
+       out_valid_seen = 1'b1;
+-      if (out_index < group_line.size()) group_first_edge[out_index] = core_edge;
++      if (out_index < group_line.size()) begin
++        group_first_edge[out_index] = core_edge;
++        check_entry(out_index);
++      end
+     end
+     while (draining_record.size() > 0 && group_first_edge[record_last_group[draining_record[0]]] >= 0) begin
+       void'(draining_record.pop_front());
+@@ -759,6 +836,40 @@
+     out_held = got;
+   end
+ 
++  // Edge at which a group enters P1
++  //
++  // Group line + STAGES_TO_OUTPUT enters P1 at the edge at which group line
++  // reaches the output register. While m_axis_tready stays high the output
++  // has room, so that group must enter at the first edge after its newest beat
++  // was taken and after the group before it entered. Groups 0 to 11 of a
++  // record are left out, since the entries of groups 0 to 10 show at no port,
++  // and so are drain groups, groups that reach into the padding past the
++  // record's end (no line in newest_beat.txt) and records with backpressure
++  // since their first beat.
++  task automatic check_entry(input int line);
++    int record;
++    int entering;
++    int beat;
++    longint expected;
++    string name;
++    record = group_record[line];
++    entering = line + STAGES_TO_OUTPUT;
++    if (line == record_first_group[record] || entering > record_last_group[record]) return;
++    if (record_start_edge[record] < 0 || backpressure_edge >= record_start_edge[record]) return;
++    beat = newest_beat[entering];
++    if (beat < 0) return;
++    name = $sformatf("group %0d (record %0d, group %0d of the record)", entering, record,
++                     entering - record_first_group[record]);
++    if (beat_edge[beat] < 0 || beat_edge[beat] >= core_edge)
++      fail($sformatf("%s entered P1 at edge %0d, before beat %0d was taken", name, core_edge, beat));
++    expected = beat_edge[beat] + 1;
++    if (group_first_edge[line - 1] + 1 > expected) expected = group_first_edge[line - 1] + 1;
++    if (core_edge != expected)
++      fail($sformatf("%s entered P1 at edge %0d, not %0d (beat %0d taken at edge %0d, group before at edge %0d)",
++                     name, core_edge, expected, beat, beat_edge[beat], group_first_edge[line - 1]));
++    entry_checked++;
++  endtask
++
+   // Forget the stream at a core reset: the record in flight is lost
+   task automatic stream_reset();
+     in_queued = 0;
+@@ -1551,32 +1662,81 @@
    endfunction
  
    // -------------------------------------------------------------------------
@@ -247,7 +370,7 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
    endtask
  
    task automatic report_records();
-@@ -1596,6 +1677,7 @@
+@@ -1596,6 +1756,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      void'($value$plusargs("cases=%s", case_root));
@@ -255,12 +378,12 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
      void'($value$plusargs("stall=%d", stall_forced));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -1609,27 +1691,29 @@
+@@ -1609,27 +1770,33 @@
      apb_random = xorshift(32'h7f4a_7c15 ^ (seed << 16));
  
      case (test_name)
 -      "workload", "lms", "patterns", "short_pattern", "record_end", "rounding": case_name = test_name;
-+      "workload", "lms", "patterns", "short_pattern", "record_end", "rounding", "phase_init":
++      "workload", "lms", "patterns", "short_pattern", "record_end", "rounding", "phase_init", "bubbles":
 +        case_name = test_name;
        "apb", "core_reset", "apb_reset": case_name = "small";
        default: fail($sformatf("unknown test '%s'", test_name));
@@ -283,6 +406,10 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
        end
      endcase
 +    if (test_name == "phase_init") check_back_to_back();
++
++    // Backpressure in every record leaves nothing to check
++    $display("%s: %0d groups entered P1 at their edge", test_name, entry_checked);
++    if (entry_checked == 0 && !stall_seen) fail("no group was checked for its edge of entry into P1");
  
      // Throughput is a figure of the full-rate runs only
 -    if (test_name == "workload") report_workload();
