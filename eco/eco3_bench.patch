@@ -94,7 +94,7 @@ diff -ruN a/design.json b/design.json
    "spec": "doc/specification.rst",
 diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
 --- a/tb/eja_tb.sv	2026-12-25 09:35:55.762763744 +0000
-+++ b/tb/eja_tb.sv	2026-12-25 09:38:20.967933814 +0000
++++ b/tb/eja_tb.sv	2026-12-25 10:30:52.748923800 +0000
 @@ -91,10 +91,14 @@
    localparam real THROUGHPUT_BOUND = 7.8;
    localparam int LATENCY_BOUND = 16;
@@ -118,7 +118,15 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
  
    // Script
    string command_kind [$];
-@@ -154,6 +159,7 @@
+@@ -141,6 +146,7 @@
+   int in_bubble = 0;
+   int in_gap = 0;
+   int beats_since_reset = 0;
++  bit in_dry = 1'b0;
+   logic [31:0] in_random = 32'h1;
+   longint beat_edge [$];
+ 
+@@ -154,6 +160,7 @@
    logic [88:0] out_held = '0;
    longint group_first_edge [$];
    longint group_taken_edge [$];
@@ -126,7 +134,7 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
  
    // Record end rule of s_axis_tready
    int draining_record [$];
-@@ -414,6 +420,41 @@
+@@ -414,6 +421,41 @@
      if (latency_beat.size() == 0) fail($sformatf("%s holds no beat", path));
    endtask
  
@@ -168,7 +176,7 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
    // Records from the tlast bits of both files
    task automatic find_records();
      int record;
-@@ -463,19 +504,52 @@
+@@ -463,19 +505,52 @@
                         command_line[index]));
    endtask
  
@@ -224,7 +232,7 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
    // -------------------------------------------------------------------------
    // Register table of the interface document
  
-@@ -644,7 +718,10 @@
+@@ -644,7 +719,10 @@
      // First appearance of a group at the port
      if (core_rst_n && m_axis_tvalid && !out_valid_seen) begin
        out_valid_seen = 1'b1;
@@ -236,7 +244,15 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
      end
      while (draining_record.size() > 0 && group_first_edge[record_last_group[draining_record[0]]] >= 0) begin
        void'(draining_record.pop_front());
-@@ -759,6 +836,40 @@
+@@ -675,6 +753,7 @@
+         in_presenting = 1'b1;
+       end else begin
+         s_axis_tvalid = 1'b0;
++        in_dry = 1'b1;
+       end
+     end
+     if (!s_axis_tvalid) begin
+@@ -759,6 +838,40 @@
      out_held = got;
    end
  
@@ -277,7 +293,18 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
    // Forget the stream at a core reset: the record in flight is lost
    task automatic stream_reset();
      in_queued = 0;
-@@ -1551,32 +1662,81 @@
+@@ -1031,6 +1144,10 @@
+         // lands in the cycle in which the record starts (order free).
+         if (in_queued + command_count[index] > beat_line.size())
+           fail($sformatf("%s: only %0d beats left in input.hex", where, beat_line.size() - in_queued));
++        // The bubble case needs the input to run dry between the B commands of a record
++        if (case_name == "bubbles" && in_queued > 0 && !beat_line[in_queued - 1][128] && !in_dry)
++          fail($sformatf("%s: the beats before it were still being sent, so no input bubble", where));
++        in_dry = 1'b0;
+         first = in_queued;
+         in_queued += command_count[index];
+         wait_beats_taken(first + ((command_count[index] < 4) ? command_count[index] : 4), where);
+@@ -1551,32 +1668,81 @@
    endfunction
  
    // -------------------------------------------------------------------------
@@ -370,7 +397,7 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
    endtask
  
    task automatic report_records();
-@@ -1596,6 +1756,7 @@
+@@ -1596,6 +1762,7 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      void'($value$plusargs("cases=%s", case_root));
@@ -378,7 +405,7 @@ diff -ruN a/tb/eja_tb.sv b/tb/eja_tb.sv
      void'($value$plusargs("stall=%d", stall_forced));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
-@@ -1609,27 +1770,33 @@
+@@ -1609,27 +1776,33 @@
      apb_random = xorshift(32'h7f4a_7c15 ^ (seed << 16));
  
      case (test_name)
