@@ -299,3 +299,12 @@ uncertainty in.
      - not read
      - not routed
      - 
+   * - `rtl3-2 <rtl3-2.rst>`_
+     - ea811c8
+     - release 1.3 bench checks each group's edge of entry into P1, with the new case bubbles; bench and mutants of the sign-off command (the window's below_newest mutant now caught); no layout
+     - not timed
+     - 
+     - not run
+     - not routed
+     - not routed
+     - 

@@ -29,7 +29,10 @@ Release 1.3 is not made yet. Its RTL and bench are in the tree as patches
 (`eco/eco3_rtl.patch`, `eco/eco3_bench.patch`, applied after ECO 1's by
 `make eco3-src`) at commit dbc9032, and they pass the sign-off command's
 function checks at `eja_eco3` (lock, design, bench, coverage, mutants; run
-rtl3-1, `runs/rtl3-1.rst`). Its ECO 3 stage on release 1.2's final database
+rtl3-1, `runs/rtl3-1.rst`). Since commit ea811c8 the bench also checks the
+edge at which each group enters P1 and plays the case `bubbles`, which
+catches the window's `below_newest` mutant that survived rtl3-1 (run
+rtl3-2, `runs/rtl3-2.rst`). Its ECO 3 stage on release 1.2's final database
 (`flow/eco3.mk`, `flow/eco3_insert.py`) is written and has run as far as the
 route of the whole block and its extraction (run eco3-1, `runs/eco3-1.rst`,
 commit 698d9a8): on its database before the route the sign-off command's
@@ -247,8 +250,9 @@ since the design and bench are 1.1's; signoff-17 ran them again.
 | Scan shift and four-state simulation of the final netlist | pass, each after runs that must fail | could not run in eco2-3 (RVT flip-flops); by hand with the fixed models: both passed (scan shift: 16 of 16 chains; four-state simulation of the final netlist: pass), after their runs that must fail had failed as they must | eco2-3, 81f6e8a; by hand with 7cc70eb's scripts |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared; release run: SIGNOFF PASS, 30 checks, record compared | signoff-17, signoff-18, 81f6e8a |
 
-Release 1.3 figures come from run rtl3-1 (`runs/rtl3-1.rst`) at commit
-dbc9032 (function runs) and run eco3-1 (`runs/eco3-1.rst`, ECO stage).
+Release 1.3 figures come from runs rtl3-1 (`runs/rtl3-1.rst`) at commit
+dbc9032 and rtl3-2 (`runs/rtl3-2.rst`) at commit ea811c8 (function runs), and
+run eco3-1 (`runs/eco3-1.rst`, ECO stage).
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
@@ -256,9 +260,10 @@ dbc9032 (function runs) and run eco3-1 (`runs/eco3-1.rst`, ECO stage).
 | CDR loop latency, worst beat over the bench's runs at full rate (workload and latency case) | at most 16 cycles | 13 (release 1.1's RTL: 17 in the latency case) | rtl3-1, sign-off command's bench, dbc9032 |
 | CDR loop latency over every carry sequence, 6 to 8 lanes | at most 16 cycles | 15 at each lane count (release 1.1's window: 19 at 8 lanes), the searched control equal to the RTL window's in 12,000 cycles at each lane count | rtl3-1, `make latency-bound`, dbc9032 |
 | `PHASE_INIT` written during the record before (run `phase_init`) | groups 0 to 11 use the new value | pass (release 1.1's RTL fails at group 0 of record 1) | rtl3-1, dbc9032 |
-| Bench runs against the model | all pass | 15 of 15 items (11 runs) | rtl3-1, dbc9032 |
+| Bench runs against the model | all pass | 16 of 16 items (12 runs) | rtl3-2, ea811c8 |
+| Edge at which each group enters P1, with the output always ready | first edge after its newest beat and after the group before | pass, 56 to 6,376 groups checked in each run without stalls; the window's `below_newest` mutant fails the run `bubbles` | rtl3-2, ea811c8 |
 | Coverage | 90% of lines and branches | 100% of lines (900), 99.7% of branches (331 of 332) | rtl3-1, dbc9032 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20; the window's survivor is not proved for 1.3 (see Open items) | rtl3-1, dbc9032 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (one each proved equivalent by the tool); the `below_newest` mutant is caught by the run `bubbles`, and bank 3's survivor is release 1.1's (`make mutant-proof`) | rtl3-2, ea811c8 |
 | Four-state simulation of the RTL | no unknown control output | pass, after its runs that must fail | rtl3-1, `make four-state-rtl-eco3`, dbc9032 |
 | Equivalence with 1.3's synthesized netlist, RTL match, structure, crossings, frozen, size, on the database before the route | pass | pass (equiv 6 of 6 items, rtl 6 of 6, frozen 7 of 7 with 166 removed cells excepted; cells_added 188, cells_moved 0) | eco3-1, 698d9a8 |
 | Every changed register's next state against 1.3's synthesized netlist in the stage's simulation (16,384 states) | equal, after a cut-back copy that must fail | 176 of 176 equal; the cut-back copy stops as it must | eco3-1, 698d9a8 |
@@ -306,13 +311,16 @@ Release 1.3:
   (`loop_phase[0..4]_reg`, `u_front_end.u_window.offset_reg`); the new
   netlist calls them `u_back_end.u_timing.phase_q[18..23]_reg`, and the
   sign-off command's equivalence check pairs them.
-- Mutants: the window's `below_newest` survivor (bit 5 of a candidate) is not
-  proved for release 1.3. A beat taken with a group's step can leave the
-  pointer below 16, and with no newest beat the mutant then lowers
-  `window_ready` for one cycle, which delays a group under input bubbles
-  and changes no data. `make mutant-proof` still proves it for release 1.0's
-  window, and fails on 1.3's in seven steps. No bench run checks the cycle
-  at which a group leaves under input bubbles.
+- Mutants: the window's drain-end mutant (`new_valid_q & last_mid_q` stuck
+  at 1) was proved equivalent by the sign-off command in two of three runs
+  of rtl3-2 and left undecided at the proof's CPU limit in the first, on a
+  busy machine. The project's own proof of it holds on 1.3's window when run
+  by hand (`runs/rtl3-2.rst`), but `make mutant-proof` still runs on release
+  1.0's window only.
+- The bench does not check the edge at which a last group that reaches into
+  the padding enters P1, since the specification does not say when the
+  padding counts as held in the window. In the RTL such a group enters one
+  edge after the tlast beat has left the port register.
 - The bench measures the latency of every line of `latency.txt`, while the
   specification leaves out a first beat held through the drain of the record
   before (24 to 25 cycles). No latency case has records back to back.
