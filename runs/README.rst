@@ -301,7 +301,7 @@ uncertainty in.
      - 
    * - `eco3-3 <eco3-3.rst>`_
      - cb2ade6, 78ee4d1
-     - ECO 3 stage with the carry taps beside their drivers: insertion, route of the whole block, repair by swaps, fill, GDS; signoff-19 at eja_eco3: 29 passed, record failed (no row yet); signoff-20 with --record: SIGNOFF PASS, 29 passed
+     - ECO 3 stage with the carry taps beside their drivers: insertion, route of the whole block, repair by swaps, fill, GDS; signoff-19 at eja_eco3: 29 passed, record failed (no row yet); signoff-20 with --record: SIGNOFF PASS, 29 passed; release run signoff-21 (e4acc07): SIGNOFF PASS, 30 passed
      - +3.0 (extracted, SS; -27.8 after the route, before 80 swaps)
      - 0.0
      - +6.7 (FF)

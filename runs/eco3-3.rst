@@ -101,6 +101,11 @@ same database, and wrote the level's figures. It ended SIGNOFF PASS (29 checks, 
      - 1.10%
      - 1.10%
 
+After the bench's check of each group's edge of entry into P1 was merged (run rtl3-2), the
+release run on the same database, sign-off 21 (``make signoff-eco3 SIGNOFF_ARGS=--release`` at
+commit e4acc07, ``runs/signoff-21.rst``), ended SIGNOFF PASS with 30 checks, the record
+comparing all 21 figures, bench 16 of 16 items and mutants 30 of 30 (18 of 20 in control).
+
 The goal ``cells_added`` (at most 200) holds with 191: 182 from the insertion and 9 from its
 repair before the route; the repair after the route added none.
 
@@ -115,8 +120,9 @@ Mutants
 The sign-off's draw is that of run rtl3-1. Bit 5 of candidate 1 in the window's
 ``below_newest`` compare and bank 3's ``head_from_push`` survived as in run rtl3-1. The window's
 ``new_valid_next`` at the end of a drain (mutant 102, ``new_valid_q & last_mid_q`` stuck at 1),
-which the tool proved equivalent in run rtl3-1, was counted as a survivor in both sign-offs
-here, so control reads 18 of 20 (at least 14). In sign-off 20 the tool's proof of that mutant
+which the tool proved equivalent in run rtl3-1, was counted as a survivor in all three sign-offs
+here, so control reads 18 of 20 (at least 14). In sign-off 21 the ``below_newest`` mutant was
+caught by the bench's new run ``bubbles``. In sign-off 20 the tool's proof of that mutant
 (``yosys-abc`` under ``prlimit --cpu=20``) left an empty log, which reads as a proof stopped at
 its CPU limit; the views and own checks ran beside it.
 

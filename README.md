@@ -39,9 +39,12 @@ SIGNOFF_ARGS=--record`, `runs/signoff-20.rst`), ended SIGNOFF PASS in both
 modes at SS, TT and FF with the lock compared, and the project's own checks
 passed on its final netlist. The run before it on the same database,
 signoff-19, passed every check but the record, since `runs/signoff.csv` had
-no row for the level yet. No `make signoff` from an empty build folder has
-run for release 1.3 (about eight hours on this machine), and no release run
-(see Open items). Since commit ea811c8 the bench also checks the edge at which each group
+no row for the level yet. The release run on the same database, signoff-21
+(`make signoff-eco3 SIGNOFF_ARGS=--release` at commit e4acc07,
+`runs/signoff-21.rst`), ended SIGNOFF PASS (30 checks, the record check
+comparing its 21 figures), with the bench of commit e4acc07. No `make
+signoff` from an empty build folder has run for release 1.3 (about ten hours
+on this machine with its four sign-offs; see Open items). Since commit ea811c8 the bench also checks the edge at which each group
 enters P1 and plays the case `bubbles`, which catches the window's
 `below_newest` mutant that survived rtl3-1 (run rtl3-2, `runs/rtl3-2.rst`);
 sign-offs 19 and 20 ran with the bench before that change. Releases 1.0 to
@@ -280,7 +283,7 @@ commits cb2ade6 and 78ee4d1.
 | Leakage at TT, power (workload, 1.0 GHz, TT) | at most 0.73 mW and 49.86 mW | 0.642 mW, 49.43 mW | signoff-20, 78ee4d1 |
 | Routing, DRC, LVS, IR drop | as 1.2 | pass; router 0 violations; 1.10% on VDD | signoff-20, 78ee4d1 |
 | Scan shift and four-state simulation of the final netlist | pass, each after runs that must fail | pass (16 of 16 chains) | eco3-3, `make own-checks-eco3`, 78ee4d1 |
-| Sign-off | SIGNOFF PASS at `eja_eco3` | SIGNOFF PASS, 29 checks, lock compared (signoff-19 before it: record failed, as the level had no recorded figures) | signoff-20, 78ee4d1 |
+| Sign-off | SIGNOFF PASS at `eja_eco3` | SIGNOFF PASS, 29 checks, lock compared (signoff-19 before it: record failed, as the level had no recorded figures); release run: SIGNOFF PASS, 30 checks, record compared, bench 16 of 16 items, mutants 30 of 30 and 18 of 20 | signoff-20, 78ee4d1; signoff-21, e4acc07 |
 
 The cell count at 8 lanes is about 85,400 after synthesis, above the
 first estimate of about 50,000. Six lanes would be nearer that estimate but
@@ -293,7 +296,7 @@ Release 1.3:
 
 - No `make signoff` from an empty build folder has run for release 1.3. The
   ECO 3 stage read release 1.2's final database as rebuilt in run eco3-1's
-  build folder, and sign-offs 19 and 20 ran in that folder.
+  build folder, and sign-offs 19 to 21 ran in that folder.
 - The chain balance of the ECO 3 stage moves six flip-flops between chains
   by scan wire alone. One of them starts an FFE path, and the load of its new
   scan successor cost that path about 28 ps of setup after the route, which
@@ -306,7 +309,8 @@ Release 1.3:
 - Mutants: the window's drain-end mutant (`new_valid_q & last_mid_q` stuck
   at 1) was proved equivalent by the sign-off command in two of three runs
   of rtl3-2 and left undecided at the proof's CPU limit in the first and in
-  sign-offs 19 and 20, each on a busy machine. The project's own proof of it holds on 1.3's window when run
+  sign-offs 19 to 21, each on a busy machine, so control reads 18 of 20
+  there. The project's own proof of it holds on 1.3's window when run
   by hand (`runs/rtl3-2.rst`), but `make mutant-proof` still runs on release
   1.0's window only.
 - The bench does not check the edge at which a last group that reaches into
@@ -493,8 +497,10 @@ on the idle machine at commit 4137fab, 14 min 16 s at commit f3d241f on
 beside release 1.0's flow, 5 min 52 s on the idle machine at commit
 ea1b621, 9 min 36 s at commit 7cc70eb on 9 cores beside release 1.2's
 release run, 11 min 36 s at commit dbc9032 on 9 cores of the idle
-machine, with release 1.3's function run and latency search added, and 9 min
-43 s at commit d081350 on 9 cores beside release 1.2's ECO 2 stage.
+machine, with release 1.3's function run and latency search added, 9 min
+43 s at commit d081350 on 9 cores beside release 1.2's ECO 2 stage, and 13 min
+13 s at commit e4acc07 on 9 cores beside release 1.3's release run, with the
+bench's new run `bubbles`.
 
 `make signoff` builds release 1.0 through every stage to GDS and signs it
 off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
