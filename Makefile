@@ -22,7 +22,7 @@ test:
 	$(MAKE) -j FLOW_CPUS=$(TEST_CPUS) FUNCTION_CORES=$(TEST_FUNCTION_CORES) model-test test-function test-flow
 
 test-function: function-checks function-checks-eco1 function-checks-eco2 function-checks-eco3 four-state-rtl \
-  four-state-rtl-eco1 four-state-rtl-eco3 mutant-proof eco1-clipped-proof leakage-report-check latency-bound
+  four-state-rtl-eco1 four-state-rtl-eco3 mutant-proof mutant-proof-eco3 eco1-clipped-proof leakage-report-check latency-bound
 
 test-flow: ci-flow early-ci
 

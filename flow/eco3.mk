@@ -11,7 +11,7 @@ ECO3_DESIGN := $(ECO3_SRC)/design.json
 ECO3_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/eco3_*.patch))
 ECO3_CONFIG := signoff/eja_eco3.toml
 
-.PHONY: eco3-src eco3-bench latency-bound
+.PHONY: eco3-src eco3-bench latency-bound mutant-proof-eco3
 
 eco3-src: $(ECO3_DESIGN)
 
@@ -39,6 +39,13 @@ latency-bound: $(ECO1_DESIGN) $(ECO3_DESIGN)
 	! cmp -s $(LATENCY_OUT)/cut/eja_window.sv $(ECO3_SRC)/rtl/eja_window.sv
 	$(PYTHON) scripts/latency_bound.py --expect-fail $(LATENCY_OUT)/cut $(LATENCY_OUT)/cut_run
 	$(PYTHON) scripts/latency_bound.py $(ECO3_SRC)/rtl $(LATENCY_OUT)/release_1_3
+
+# The drain-end mutant of the window proved on release 1.3's window, after its two runs that
+# must fail (the sign-off command's own proof of it can end at its CPU limit)
+mutant-proof-eco3: $(ECO3_DESIGN)
+	$(PYTHON) scripts/window_mutant_proof.py --expect-fail --drain-end $(ECO3_SRC)/rtl build/formal/window_eco3
+	$(PYTHON) scripts/window_mutant_proof.py --reach --drain-end $(ECO3_SRC)/rtl build/formal/window_eco3
+	$(PYTHON) scripts/window_mutant_proof.py --drain-end $(ECO3_SRC)/rtl build/formal/window_eco3
 
 # ECO stage
 # The patched design is synthesized by the flow's own script into ECO3_FLOW. The Booth digit

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Proof that the window's two surviving mutants change no reachable state.
 
-Usage: window_mutant_proof.py [--expect-fail | --reach] RTL_DIR OUT_DIR
+Usage: window_mutant_proof.py [--expect-fail | --reach] [--drain-end] RTL_DIR OUT_DIR
+
+With --drain-end only the drain-end mutant is checked, as on release 1.3's window, where the
+below_newest mutant is reachable and a bench run catches it.
 """
 import pathlib
 import sys
@@ -105,7 +108,8 @@ def main() -> int:
     args = sys.argv[1:]
     modes = ("--expect-fail", "--reach")
     chosen = [a for a in args if a in modes]
-    args = [a for a in args if a not in modes]
+    drain_end_only = "--drain-end" in args
+    args = [a for a in args if a not in modes and a != "--drain-end"]
     if len(args) != 2 or len(chosen) > 1:
         sys.exit(__doc__)
     rtl, out = pathlib.Path(args[0]).resolve(), pathlib.Path(args[1]).resolve()
@@ -114,7 +118,11 @@ def main() -> int:
     source = (rtl / "eja_window.sv").read_text()
 
     status = 0
-    for name, assume_advance, properties, failing in runs(chosen[0] if chosen else None):
+    selected = runs(chosen[0] if chosen else None)
+    if drain_end_only:
+        selected = [("window_drain_end", True, DRAIN_END.replace("STUCK", "1'b1"), None)] if not chosen \
+            else [run for run in selected if "drain_end" in run[0]]
+    for name, assume_advance, properties, failing in selected:
         (out / f"{name}.sv").write_text(formal_copy(source, assume_advance, properties))
         files = [rtl / "eja_pkg.sv", out / "clock_gate_stub.sv", out / f"{name}.sv"]
         status |= formal_unit.run_sby(out, name, "eja_window", files, "abc pdr", None, failing is not None,

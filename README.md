@@ -310,9 +310,9 @@ Release 1.3:
   at 1) was proved equivalent by the sign-off command in two of three runs
   of rtl3-2 and left undecided at the proof's CPU limit in the first and in
   sign-offs 19 to 21, each on a busy machine, so control reads 18 of 20
-  there. The project's own proof of it holds on 1.3's window when run
-  by hand (`runs/rtl3-2.rst`), but `make mutant-proof` still runs on release
-  1.0's window only.
+  there. `make mutant-proof-eco3` (in `make test`) proves it on 1.3's window,
+  after its run with the expression stuck at 0 and its reachability run have
+  failed as they must.
 - The bench does not check the edge at which a last group that reaches into
   the padding enters P1, since the specification does not say when the
   padding counts as held in the window. In the RTL such a group enters one
