@@ -500,7 +500,8 @@ release run, 11 min 36 s at commit dbc9032 on 9 cores of the idle
 machine, with release 1.3's function run and latency search added, 9 min
 43 s at commit d081350 on 9 cores beside release 1.2's ECO 2 stage, and 13 min
 13 s at commit e4acc07 on 9 cores beside release 1.3's release run, with the
-bench's new run `bubbles`.
+bench's new run `bubbles`, and 12 min 33 s at commit 4359d45 on 9 cores of the
+idle machine.
 
 `make signoff` builds release 1.0 through every stage to GDS and signs it
 off at `eja` with its hand-off views (`make views`: GDS, abstract LEF, a
