@@ -29,7 +29,8 @@ Release 1.3 is signed off in a working build folder, not yet from an empty
 one: the design, ECO patches, constraints, flow and sign-off configuration of
 commit 78ee4d1. Its RTL and bench are patches (`eco/eco3_rtl.patch`,
 `eco/eco3_bench.patch`, applied after ECO 1's by `make eco3-src`) at commit
-dbc9032 (function runs: run rtl3-1, `runs/rtl3-1.rst`). Its ECO 3 stage
+dbc9032 (function runs: run rtl3-1, `runs/rtl3-1.rst`), with the bench's
+check of each group's entry into P1 added at commit ea811c8 (run rtl3-2). Its ECO 3 stage
 (`flow/eco3.mk`, `flow/eco3_insert.py`) ran on release 1.2's final database,
 rebuilt from release 1.0's in run eco3-1's build folder, in run eco3-3
 (`runs/eco3-3.rst`): insertion, a route of the whole block with no
@@ -259,8 +260,8 @@ since the design and bench are 1.1's; signoff-17 ran them again.
 
 Release 1.3 figures come from runs rtl3-1 (`runs/rtl3-1.rst`) at commit
 dbc9032 and rtl3-2 (`runs/rtl3-2.rst`) at commit ea811c8 (function runs),
-and run eco3-3 (`runs/eco3-3.rst`, ECO stage and sign-offs 19 and 20) at
-commits cb2ade6 and 78ee4d1.
+and run eco3-3 (`runs/eco3-3.rst`, ECO stage and sign-offs 19 to 21) at
+commits cb2ade6, 78ee4d1 and e4acc07.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
