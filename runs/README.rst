@@ -317,3 +317,12 @@ uncertainty in.
      - not routed
      - not routed
      - 
+   * - `eco3-4 <eco3-4.rst>`_, `signoff-22 <signoff-22.rst>`_, `signoff-23 <signoff-23.rst>`_, `signoff-24 <signoff-24.rst>`_
+     - ddfdd29, clean checkout, empty build folder
+     - ``make signoff``, first part: releases 1.0, 1.1 and 1.2 built and signed off, the ECO 3 stage's steps before its route; stopped at the start of the ECO 3 route
+     - release 1.0 +5.6, 1.1 +4.0, 1.2 +4.2 at SS
+     - 0.0
+     - release 1.0 +5.0, 1.1 +5.6, 1.2 +6.5 at FF
+     - 0
+     - router 0 after each route; signoff-22 at eja: SIGNOFF PASS, 28 passed; signoff-23 at eja_eco1: SIGNOFF PASS, 29 passed; signoff-24 at eja_eco2: SIGNOFF PASS, 29 passed
+     - 12,630 (cells), 58.2% with taps and macros

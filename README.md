@@ -43,9 +43,14 @@ signoff-19, passed every check but the record, since `runs/signoff.csv` had
 no row for the level yet. The release run on the same database, signoff-21
 (`make signoff-eco3 SIGNOFF_ARGS=--release` at commit e4acc07,
 `runs/signoff-21.rst`), ended SIGNOFF PASS (30 checks, the record check
-comparing its 21 figures), with the bench of commit e4acc07. No `make
-signoff` from an empty build folder has run for release 1.3 (about ten hours
-on this machine with its four sign-offs; see Open items). Since commit ea811c8 the bench also checks the edge at which each group
+comparing its 21 figures), with the bench of commit e4acc07. Release 1.3 is not yet
+signed off from an empty build folder: run eco3-4 (`runs/eco3-4.rst`),
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder in a clean
+checkout of commit ddfdd29, signed off releases 1.0, 1.1 and 1.2 again
+(signoff-22 to signoff-24, each SIGNOFF PASS with its recorded figures
+unchanged) and was stopped at the start of the ECO 3 route, when the
+session had no room left for the route and the sign-off of release 1.3 (see
+Open items). Since commit ea811c8 the bench also checks the edge at which each group
 enters P1 and plays the case `bubbles`, which catches the window's
 `below_newest` mutant that survived rtl3-1 (run rtl3-2, `runs/rtl3-2.rst`);
 sign-offs 19 and 20 ran with the bench before that change. Releases 1.0 to
@@ -295,9 +300,14 @@ cannot meet the throughput target, so the design stays at 8 lanes
 
 Release 1.3:
 
-- No `make signoff` from an empty build folder has run for release 1.3. The
-  ECO 3 stage read release 1.2's final database as rebuilt in run eco3-1's
-  build folder, and sign-offs 19 to 21 ran in that folder.
+- Release 1.3 is not signed off from an empty build folder. Sign-offs 19
+  to 21 ran in run eco3-1's build folder. Run eco3-4, `make signoff` from an
+  empty build folder at commit ddfdd29, signed off releases 1.0 to 1.2 and
+  stopped at the start of the ECO 3 route (the whole command takes about
+  seven hours on this machine, more than a session leaves for a run). Its
+  build folder keeps every finished stage; the same command on it, in a
+  clean checkout of the same commit, runs the ECO 3 route and the steps
+  after it and signs off all four levels.
 - The chain balance of the ECO 3 stage moves six flip-flops between chains
   by scan wire alone. One of them starts an FFE path, and the load of its new
   scan successor cost that path about 28 ps of setup after the route, which
